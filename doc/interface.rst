@@ -1,0 +1,521 @@
+Spicebush-HRE interface
+=======================
+
+Spicebush-HRE takes DTLS records from the flow classifier, reassembles each
+flow's ClientHello in one of 64 contexts, and sends the server name of every
+finished message to the policy engine. This page gives what you see at the
+ports and registers of the top module ``hre``. It is complete enough to
+verify the block from, and the testbench and its reference model follow it.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 850 MHz (1.176 ns). ``ctl_clk`` runs at half that rate
+from its own pin, synchronous with ``core_clk`` and with rising edges aligned.
+Every port is sampled and driven on the rising edge of its own clock.
+
+Each reset pin is active low and is synchronized by two flip-flops in its own
+domain, on assertion and on release. All other registers reset synchronously.
+Both clocks must run while either reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - every context (idle, nothing busy), the header and merge pipelines,
+       the write queue, the walk queue, the walker, the SNI queue, the
+       ``vrd_`` and ``sni_`` outputs and every counter
+   * - ``ctl_rst_n``
+     - 4 ``ctl_clk`` cycles
+     - the AXI4-Lite slave and the limit registers, which return to their
+       reset values
+
+Contents of the memories are not cleared and are never read before they are
+written, because each context's phase is held in flip-flops.
+
+While the core is in reset, ``rec_tready`` is low, ``vrd_valid``,
+``vrd_rel_valid`` and ``sni_tvalid`` are low, and no transfer is accepted.
+A packet that was in progress on ``rec_`` when the reset asserted is lost, and
+the source must start again with a new packet. A packet in progress on
+``sni_`` is cut without its last beat, and no release is given for it.
+``rec_tready`` rises no later than the fourth ``core_clk`` edge after
+``core_rst_n`` rises. AXI4-Lite reads of the counters still work while only the
+core is in reset, and return zero.
+
+While the control domain is in reset, ``csr_awready``, ``csr_wready`` and
+``csr_arready`` are low and ``csr_bvalid`` and ``csr_rvalid`` are low. A
+transfer that was in progress is dropped without a response. The core keeps
+running with the reset values of the limits. A counter clear that was written
+before the reset started has already taken effect. The ready outputs rise no
+later than the fourth ``ctl_clk`` edge after ``ctl_rst_n`` rises.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``, ``ctl_clk``
+     - in
+     - 1
+     -
+     - clocks
+   * - ``core_rst_n``, ``ctl_rst_n``
+     - in
+     - 1
+     -
+     - resets, active low
+   * - ``rec_tdata``
+     - in
+     - 256
+     - core
+     - record bytes, byte 0 of the beat in bits 7:0
+   * - ``rec_tkeep``
+     - in
+     - 32
+     - core
+     - byte enables, all ones except on the last beat of a packet, where they
+       are contiguous from lane 0
+   * - ``rec_tlast``
+     - in
+     - 1
+     - core
+     - last beat of a packet (one UDP payload)
+   * - ``rec_tid``
+     - in
+     - 6
+     - core
+     - context index, constant over a packet
+   * - ``rec_tuser``
+     - in
+     - 1
+     - core
+     - open: on the first beat, clear the context before the first record
+   * - ``rec_tvalid``, ``rec_tready``
+     - in, out
+     - 1
+     - core
+     - AXI4-Stream handshake
+   * - ``vrd_valid``
+     - out
+     - 1
+     - core
+     - one-cycle pulse, one per record
+   * - ``vrd_tid``
+     - out
+     - 6
+     - core
+     - the record's ``rec_tid``
+   * - ``vrd_code``
+     - out
+     - 3
+     - core
+     - verdict (table below)
+   * - ``vrd_rel_valid``
+     - out
+     - 1
+     - core
+     - one-cycle pulse, the context may be reused
+   * - ``vrd_rel_tid``
+     - out
+     - 6
+     - core
+     - context released
+   * - ``sni_tdata``
+     - out
+     - 64
+     - core
+     - server name bytes, first byte in bits 7:0
+   * - ``sni_tkeep``
+     - out
+     - 8
+     - core
+     - byte enables, contiguous from lane 0
+   * - ``sni_tlast``
+     - out
+     - 1
+     - core
+     - last beat of the name
+   * - ``sni_tid``
+     - out
+     - 6
+     - core
+     - context index
+   * - ``sni_tuser``
+     - out
+     - 2
+     - core
+     - status of the name (table below), constant over a packet
+   * - ``sni_tvalid``, ``sni_tready``
+     - out, in
+     - 1
+     - core
+     - AXI4-Stream handshake
+   * - ``csr_awaddr``, ``csr_araddr``
+     - in
+     - 8
+     - ctl
+     - byte address
+   * - ``csr_awvalid``, ``csr_awready``
+     - in, out
+     - 1
+     - ctl
+     - write address handshake
+   * - ``csr_wdata``, ``csr_wstrb``
+     - in
+     - 32, 4
+     - ctl
+     - write data and byte strobes
+   * - ``csr_wvalid``, ``csr_wready``
+     - in, out
+     - 1
+     - ctl
+     - write data handshake
+   * - ``csr_bresp``
+     - out
+     - 2
+     - ctl
+     - always OKAY (0)
+   * - ``csr_bvalid``, ``csr_bready``
+     - out, in
+     - 1
+     - ctl
+     - write response handshake
+   * - ``csr_arvalid``, ``csr_arready``
+     - in, out
+     - 1
+     - ctl
+     - read address handshake
+   * - ``csr_rdata``, ``csr_rresp``
+     - out
+     - 32, 2
+     - ctl
+     - read data, response always OKAY (0)
+   * - ``csr_rvalid``, ``csr_rready``
+     - out, in
+     - 1
+     - ctl
+     - read data handshake
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the clock gates' test enable; 0 in use
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - scan test mode, the reset pins then drive the resets directly; 0 in
+       use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     -
+     - scan chain ends, joined when the chains are stitched; ``scan_out`` is
+       0 in the RTL
+
+Record stream
+-------------
+
+One packet on ``rec_`` is one UDP payload. It holds DTLS records back to back
+from byte 0 of its first beat, so a record can start in any byte lane and its
+header can straddle two beats. Only the last beat may be partial.
+
+Every record starts with the 13-byte record header. A handshake record
+(content type 22) follows it with the 12-byte handshake header. All fields are
+big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+   * - 0
+     - content type
+   * - 1 to 2
+     - version (not checked)
+   * - 3 to 4
+     - epoch
+   * - 5 to 10
+     - record sequence number (not checked)
+   * - 11 to 12
+     - record length L, the bytes that follow the record header
+   * - 13
+     - handshake type, 1 for ClientHello
+   * - 14 to 16
+     - message length
+   * - 17 to 18
+     - message sequence
+   * - 19 to 21
+     - fragment offset
+   * - 22 to 24
+     - fragment length
+   * - 25 onwards
+     - fragment bytes
+
+A record takes 13 + L bytes of its packet, and the next record starts right
+after it. A handshake record is taken to carry exactly one handshake fragment.
+
+Verdicts
+--------
+
+Every record gets exactly one verdict on ``vrd_``, in record order. The
+verdict is given no later than 9 ``core_clk`` cycles after the cycle in which
+the beat that completes the record's header is accepted (cycle H; the pulse
+on ``vrd_valid`` is at H + 9 or earlier). For a record cut inside its
+header, H is the cycle in which the beat with ``rec_tlast`` is accepted.
+``vrd_`` has no ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - verdict
+     - effect
+   * - 0
+     - ACCEPT
+     - fragment stored, message not complete
+   * - 1
+     - COMPLETE
+     - fragment stored, message complete, context busy until its release
+   * - 2
+     - STALE
+     - nothing changes
+   * - 3
+     - RESTART
+     - ranges cleared, the newer message recorded, fragment stored, message
+       not complete
+   * - 4
+     - MALFORMED
+     - context dropped (idle)
+   * - 5
+     - RANGE_FULL
+     - fragment dropped, context kept
+   * - 6
+     - BUSY
+     - nothing changes
+   * - 7
+     - SKIPPED
+     - nothing stored, nothing changes
+
+The verdict of a record is the first of these rules that applies:
+
+1. ``rec_tid`` at or above the number of contexts (64): SKIPPED.
+2. The context is busy (its message was completed and it has not been
+   released): BUSY.
+3. The packet ends inside the record's header, that is inside its first 13
+   bytes, or inside its first 25 bytes when its content type is 22 and
+   L is 12 or more: MALFORMED.
+4. Content type other than 22: SKIPPED.
+5. L below 12: MALFORMED.
+6. Handshake type other than 1: SKIPPED.
+7. Fragment length 0, message length 0, L not equal to 12 + fragment length,
+   fragment offset + fragment length above the message length, or message
+   length above the length limit: MALFORMED.
+8. The context is idle: the message is recorded (epoch, message sequence and
+   message length) with the one range [offset, offset + fragment length).
+   COMPLETE if that range is the whole message, else ACCEPT.
+9. (epoch, message sequence) below the recorded pair, compared as one number
+   with the epoch high: STALE.
+10. (epoch, message sequence) above the recorded pair: the context restarts
+    with this message as in rule 8. COMPLETE if the fragment is the whole
+    message, else RESTART.
+11. Same message: the fragment is clipped to the recorded message length
+    (bytes at or beyond it are dropped, and a message length in this header
+    that differs from the recorded one is ignored). STALE if nothing is left
+    or if every byte left is already held. RANGE_FULL if the fragment neither
+    overlaps nor touches any held range and eight ranges are already held.
+    Otherwise the fragment's range is merged with every held range that it
+    overlaps or touches, COMPLETE if the held bytes are then the whole
+    message, else ACCEPT.
+
+A context holds at most eight disjoint ranges, and two ranges that touch are
+always merged into one. A context is idle after reset, after an open, after
+MALFORMED and after a cut that drops it (below). It is assembling after
+ACCEPT or RESTART, and busy from COMPLETE until its release.
+
+An open (``rec_tuser`` on the first beat of a packet) makes the context idle
+before the packet's first record, unless the context is busy, in which case
+the open is ignored and every record of the packet gets BUSY. An open with
+``rec_tid`` out of range is ignored. A ClientHello fragment for an idle
+context starts a message whether or not an open came first, so after a core
+reset, or after the context was dropped, a flow can go on without a new open.
+
+Records cut short
+-----------------
+
+A record whose packet ends (``rec_tlast``) after its header but before its
+last byte is cut short. It keeps the verdict that its header gave, because
+the cut can come long after the 9-cycle limit. If that verdict was ACCEPT or
+RESTART, the cut drops the context (idle) and is counted in ``CUT``. If it was
+COMPLETE, the cut is counted in ``CUT``, no walk starts, and the one ``sni_``
+packet for that COMPLETE carries status 2, so the context is still released.
+A record with any other verdict that is cut short changes nothing.
+
+Throughput
+----------
+
+The record stream accepts one beat per cycle plus at most one cycle for each
+record, whatever the record sizes. ``rec_tready`` falls only:
+
+- during a core reset and for at most four cycles after it;
+- for one cycle for each header after the first that completes in one beat,
+  since the header unit completes one header per cycle;
+- for one cycle when the first ClientHello record of a packet must read its
+  context state in the same cycle as the previous record writes it;
+- while the write queue is full, which a sustained run of fragments that each
+  need two edge-word reads can cause (``doc/specification.rst`` gives the
+  pattern and its rate).
+
+The figure of the sustained workload is 100 times (beats plus handshake
+records) over the cycles from the first beat offered to the last accepted,
+with the source always valid and ``sni_tready`` high. It must be at least 100.
+
+Server names
+------------
+
+After a COMPLETE, the message is walked once the completing record has ended
+without a cut. The walk reads the ClientHello body from message byte 0: client
+version (2 bytes), random (32), session id (1-byte length and its bytes),
+cookie (1-byte length), cipher suites (2-byte length), compression methods
+(1-byte length), then the extensions block (2-byte length) and its
+extensions (2-byte type, 2-byte length, data). It stops at the first
+extension of type 0 (server_name), whose data is a 2-byte list length and a
+first entry of a 1-byte name type and a 2-byte name length followed by the
+name.
+
+Every COMPLETE is followed by exactly one packet on ``sni_``, in completion
+order. ``sni_tid`` is the context and ``sni_tuser`` the status:
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+     - packet
+   * - 0
+     - name found
+     - the name bytes, eight a beat, first byte in lane 0
+   * - 1
+     - no server name: the extensions block is absent or empty, or it has no
+       server_name extension, or the first entry's name type is not 0
+     - one beat, ``sni_tkeep`` = 0
+   * - 2
+     - parse error (a length runs past the end of the message, past its
+       extensions block or past its extension, or the name length is 0), or
+       the completing record was cut short
+     - one beat, ``sni_tkeep`` = 0
+   * - 3
+     - truncated: the name is longer than the name limit
+     - the first NAME_LIMIT bytes of the name, or one beat with
+       ``sni_tkeep`` = 0 if the limit is 0
+
+When the last beat of the packet is accepted on ``sni_``, ``vrd_rel_valid``
+pulses with ``vrd_rel_tid`` set to the context, one to four cycles later, and
+the context is idle from then on. The classifier may reuse the index only
+after the release. ``sni_tdata`` bytes outside ``sni_tkeep`` are zero.
+``sni_tvalid`` stays high and the beat stays unchanged until it is accepted.
+
+Registers
+---------
+
+The AXI4-Lite slave is in the ``ctl_clk`` domain, with 32-bit data and 8-bit
+byte addresses. It takes a write when both the address and the data are
+valid, and answers with ``csr_bvalid`` one or more cycles later; a read is
+answered with ``csr_rvalid``. It handles one write and one read at a time,
+and each may be in progress together. Unmapped addresses read as 0 and
+ignore writes, and every response is OKAY. ``csr_wstrb`` selects the bytes
+written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x00
+     - ID
+     - RO
+     - 0x48524501
+     - block identifier and revision
+   * - 0x04
+     - CONFIG
+     - RO
+     - 0x00001040
+     - contexts (bits 7:0) and buffer macros (bits 15:8)
+   * - 0x08
+     - MSG_LIMIT
+     - RW
+     - 2048
+     - bits 11:0, longest message length accepted; values above 2048 act as
+       2048
+   * - 0x0C
+     - NAME_LIMIT
+     - RW
+     - 255
+     - bits 7:0, longest name sent whole
+   * - 0x10
+     - CLEAR
+     - WO
+     - 0
+     - writing 1 to bit n clears counter n (bits 0 to 9), reads 0
+   * - 0x20 + 4n
+     - COUNT_n
+     - RO
+     - 0
+     - n = 0 to 7: records that got verdict code n
+   * - 0x40
+     - CUT
+     - RO
+     - 0
+     - counter 8: records cut short after ACCEPT, RESTART or COMPLETE
+   * - 0x44
+     - NAMES
+     - RO
+     - 0
+     - counter 9: packets sent on ``sni_`` (last beat accepted)
+
+The counters are 32 bits wide, count in the core domain and wrap.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a write and a read of one register in progress together
+     - the read returns the value before or after the write, whichever
+       completes first at the slave; a read whose address is taken in the
+       same cycle as the write's returns the old value
+   * - a counter event in the core cycle in which its clear takes effect
+     - the clear wins, and the counter is 0 after that cycle
+   * - a limit write while records are in flight
+     - the new limit applies to every header checked from one core cycle
+       on; each header sees either the old or the new value, never a mix
+   * - a fragment or open for a busy context
+     - BUSY, nothing changes
+   * - two fragments of one context in back-to-back records or packets
+     - each sees the state that the one before it left, as if they were
+       minutes apart
+   * - a fragment that shares an edge word with an earlier fragment whose
+       write is still queued
+     - the merge takes the queued bytes, as if the write had landed
+   * - the walker's read and a fragment's write or edge-word read on the
+       buffer bank
+     - the fragment goes first and the walk waits; the order of two walks
+       is completion order
+   * - a reset in the middle of a transfer
+     - as described under clocks and resets
