@@ -1,0 +1,165 @@
+// Message buffer bank
+module hre_buffer_bank
+  import hre_pkg::*;
+(
+  input  logic core_clk,
+  input  logic core_rst,
+  input  logic test_enable,
+
+  input  logic [1:0] wr_valid,
+  input  logic [1:0][CTX_W-1:0] wr_ctx,
+  input  logic [1:0][WORD_W-1:0] wr_word,
+  input  logic [1:0][255:0] wr_data,
+
+  input  logic mrd_valid,
+  input  logic [CTX_W-1:0] mrd_ctx,
+  input  logic [WORD_W-1:0] mrd_word,
+  output logic [255:0] mrd_data,
+  output logic mrd_data_valid,
+
+  input  logic walk_read_valid,
+  input  logic [CTX_W-1:0] walk_read_ctx,
+  input  logic [WORD_W-1:0] walk_read_word,
+  output logic walk_read_ready,
+  output logic [255:0] walk_read_data,
+  output logic walk_read_data_valid
+);
+
+  localparam int MACRO_W = $clog2(MACROS);
+  localparam int CHANNELS = 2 * (MACROS / 4) + ((MACROS % 4 >= 2) ? 2 : MACROS % 4);
+
+  logic [1:0][MACRO_W-1:0] lane_macro;
+  logic [1:0][7:0] lane_address;
+  logic [MACRO_W-1:0] merge_macro;
+  logic [MACRO_W-1:0] walk_macro;
+  logic [MACROS-1:0] write_hit;
+  logic [MACROS-1:0] read_hit;
+  logic [MACROS-1:0] merge_hit;
+  logic [MACROS-1:0] walk_hit;
+  logic walk_written;
+  logic walk_taken;
+  logic read_valid;
+  logic [7:0] read_address;
+  logic [MACROS-1:0] read_select;
+  logic [MACROS-1:0][255:0] macro_data;
+  logic [CHANNELS-1:0][255:0] channel_data;
+  logic [255:0] bank_data;
+  logic read_pending;
+  logic read_clk;
+  logic [255:0] read_data;
+  logic [1:0] merge_pipe;
+  logic [1:0] walk_pipe;
+
+  // Map both write lanes and both read requests to macros
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_macro[lane] = bank_macro(wr_ctx[lane], wr_word[lane]);
+      lane_address[lane] = bank_address(wr_ctx[lane], wr_word[lane]);
+    end
+    merge_macro = bank_macro(mrd_ctx, mrd_word);
+    walk_macro = bank_macro(walk_read_ctx, walk_read_word);
+  end
+
+  // Decode the writes, one macro per lane, and both reads
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      write_hit[m] = wr_valid[m % 2] && (lane_macro[m % 2] == MACRO_W'(m));
+      merge_hit[m] = merge_macro == MACRO_W'(m);
+      walk_hit[m] = walk_macro == MACRO_W'(m);
+    end
+  end
+
+  // Grant the walker only when no merge read is issued and its macro is not written
+  assign walk_written = |(write_hit & walk_hit);
+  assign walk_read_ready = !mrd_valid && !walk_written;
+  assign walk_taken = walk_read_valid && walk_read_ready;
+
+  // Select the one read of the cycle
+  assign read_valid = mrd_valid || walk_taken;
+  assign read_address = mrd_valid ? bank_address(mrd_ctx, mrd_word) : bank_address(walk_read_ctx, walk_read_word);
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      read_hit[m] = mrd_valid ? merge_hit[m] : walk_taken && walk_hit[m];
+    end
+  end
+
+  // Instantiate the macros, lane parity by macro parity
+  for (genvar m = 0; m < MACROS; m++) begin : macro
+    hre_sram_256x256 u_sram (
+      .clk  (core_clk),
+      .ce   (write_hit[m] || read_hit[m]),
+      .we   (write_hit[m]),
+      .addr (write_hit[m] ? lane_address[m % 2] : read_address),
+      .wdata(wr_data[m % 2]),
+      .rdata(macro_data[m])
+    );
+  end
+
+  // Register the macro select for the data cycle
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      read_select <= '0;
+      read_pending <= 1'b0;
+    end else begin
+      read_select <= read_hit;
+      read_pending <= read_valid;
+    end
+  end
+
+  // Mux each channel, macros m and m + 2 facing each other
+  for (genvar c = 0; c < CHANNELS; c++) begin : channel
+    localparam int NEAR = (c / 2) * 4 + c % 2;
+    localparam int FAR = NEAR + 2;
+
+    if (FAR >= MACROS) begin : single
+      assign channel_data[c] = {256{read_select[NEAR]}} & macro_data[NEAR];
+    end else begin : pair
+      assign channel_data[c] = ({256{read_select[NEAR]}} & macro_data[NEAR]) | ({256{read_select[FAR]}} & macro_data[FAR]);
+    end
+  end
+
+  // Merge the channels
+  always_comb begin
+    bank_data = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      bank_data = bank_data | channel_data[c];
+    end
+  end
+
+  // Register the read data only in a data cycle
+  hre_clock_gate u_read_gate (
+    .clk        (core_clk),
+    .enable     (read_pending),
+    .test_enable(test_enable),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= bank_data;
+  end
+
+  // Track which requester owns each read in flight
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      merge_pipe <= '0;
+      walk_pipe <= '0;
+    end else begin
+      merge_pipe <= {merge_pipe[0], mrd_valid};
+      walk_pipe <= {walk_pipe[0], walk_taken};
+    end
+  end
+
+  assign mrd_data = read_data;
+  assign mrd_data_valid = merge_pipe[1];
+  assign walk_read_data = read_data;
+  assign walk_read_data_valid = walk_pipe[1];
+
+  // Check the write unit's promises
+  for (genvar lane = 0; lane < 2; lane++) begin : lane_check
+    assert property (@(posedge core_clk) disable iff (core_rst) wr_valid[lane] |-> lane_macro[lane][0] == lane[0]);
+  end
+
+  assert property (@(posedge core_clk) disable iff (core_rst) mrd_valid |-> !(|(write_hit & merge_hit)));
+
+endmodule

@@ -1,0 +1,24 @@
+// fakeram7_256x256 simulation model
+module fakeram7_256x256 (
+  output reg [256-1:0] rd_out,
+  input      [8-1:0] addr_in,
+  input               we_in,
+  input      [256-1:0] wd_in,
+  input               clk,
+  input               ce_in
+);
+
+  reg [256-1:0] mem [0:(1<<8)-1];
+
+  // Read returns the old word on a write, as the macro does
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule
