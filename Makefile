@@ -1,0 +1,140 @@
+# Spicebush-HRE build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := hre
+THREADS ?= 8
+BUILD := build/$(TOP)
+STAMPS := $(BUILD)/stamps
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+# RTL, package first
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(RTL_FILES),)
+$(error design.json lists no RTL files)
+endif
+ifneq ($(filter-out $(RTL_FILES),$(wildcard rtl/*.sv)),)
+$(warning design.json leaves out $(filter-out $(RTL_FILES),$(wildcard rtl/*.sv)))
+endif
+else
+RTL_FILES := rtl/hre_pkg.sv $(filter-out rtl/hre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# Constraints
+SDC_FILE := constraints/hre_func.sdc
+SDC_SHIFT_FILE := constraints/hre_shift.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+
+# Threshold voltages in use; SLVT is kept out for the leakage budget
+VTS := LVT RVT
+VT_TAG_LVT := L
+VT_TAG_RVT := R
+VT_TAG_SLVT := SL
+
+# Kit views, Liberty unpacked at run time into the build folder
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+LIB_DIR := $(BUILD)/lib
+cell_libs = $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
+  AO_$(vt)_$(1)_nldm_211120.lib INVBUF_$(vt)_$(1)_nldm_220122.lib OA_$(vt)_$(1)_nldm_211120.lib \
+  SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib))
+LIBS_SS := $(call cell_libs,SS)
+LIBS_TT := $(call cell_libs,TT)
+LIBS_FF := $(call cell_libs,FF)
+MACROS := fakeram7_256x256 fakeram7_64x256 fakeram7_64x28 fakeram_256x64
+MACRO_LIBS := $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef)
+MACRO_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
+
+# Stage results
+NETLIST := $(BUILD)/synth/$(TOP).v
+SYNTH_STAGES := $(BUILD)/synth/stages
+PLACED_NETLIST := $(BUILD)/place.v
+PLACED_DEF := $(BUILD)/place.def
+
+# Environment of the layout scripts
+export FLOW_HOME PLATFORM_DIR SDC_FILE SDC_SHIFT_FILE
+export RESULTS_DIR := $(BUILD)
+export NUM_CORES := $(THREADS)
+export SYNTH_NETLIST_FILES := $(NETLIST)
+export LIB_DIR LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+
+.PHONY: all synth libs sim equiv early ci ci-flow clean FORCE
+all: synth
+
+# Rewrite a stage's hash of its inputs only when it differs, so that the stage
+# is redone when their content changes and not when only their dates do.
+update_hash = @mkdir -p $(@D); \
+  { sha256sum $(filter-out FORCE,$^); echo '$(HASH_EXTRA)'; } | sha256sum > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "hash: $(@F) changed"; fi
+
+# Unpack the kit's Liberty
+libs: $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(MACRO_LIBS)
+$(LIB_DIR)/%.lib: $(KIT_LIB)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+$(LIB_DIR)/%.lib: $(KIT_LIB)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Synthesis at the slow corner
+synth: $(NETLIST)
+$(STAMPS)/synth.hash: private HASH_EXTRA = $(SYNTH_VERSION) $(VTS)
+$(STAMPS)/synth.hash: $(RTL_FILES) $(SDC_FILES) $(LIBS_SS) $(MACRO_LIBS) tools/synth.tcl FORCE
+	$(update_hash)
+$(NETLIST): $(STAMPS)/synth.hash
+	$(call need_tool,$(SYNTH_VERSION),synthesis)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(RUN_SYNTH) top=$(TOP) netlist=$@ sdc=$(SDC_FILE) stages=$(SYNTH_STAGES) threads=$(THREADS) \
+	  'libs=$(LIBS_SS)' 'macros=$(MACRO_LIBS)' 'lefs=$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+	  'rtl=$(RTL_FILES)' 2>&1 | tee $(@D)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# Layout stages: floorplan, pdn, scan, place, check-floorplan
+-include flow/stages.mk
+
+# Protocol models
+-include model/model.mk
+
+# Testbench in the simulator; TEST=name picks one run, SEED=n draws another start
+TEST ?=
+SEED ?= 1
+sim:
+	$(call need_tool,$(SIM_VERSION),the simulator)
+	$(RUN_SIM) design=design.json dir=$(BUILD)/sim 'simulator=$(SIM)' test=$(TEST) seed=$(SEED)
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_DIR := $(BUILD)/equiv
+equiv: $(EQUIV_DIR)/pass
+$(STAMPS)/equiv.hash: private HASH_EXTRA = $(EQUIV_VERSION) $(SYNTH_VERSION)
+$(STAMPS)/equiv.hash: $(PLACED_NETLIST) $(NETLIST) $(RTL_FILES) $(LIBS_SS) $(MACRO_LIBS) tools/equiv.tcl FORCE
+	$(update_hash)
+$(EQUIV_DIR)/pass: $(STAMPS)/equiv.hash
+	$(call need_tool,$(EQUIV_VERSION),equivalence)
+	rm -f $@
+	$(RUN_EQUIV) top=$(TOP) netlist=$(PLACED_NETLIST) dir=$(EQUIV_DIR) stages=$(SYNTH_STAGES) \
+	  threads=$(THREADS) 'clocks=core_clk ctl_clk' constants=scan_en=0 remove=scan_out \
+	  'libs=$(LIBS_SS) $(MACRO_LIBS)' 'rtl=$(RTL_FILES)'
+	touch $@
+
+# Constraints and taps of the placed design
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+# Sign-off groups of CI, then the flow through global placement
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+	$(MAKE) ci-flow
+
+ci-flow: synth place equiv early check-floorplan
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,219 @@
+# Floorplan of hre
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries 1
+read_verilog $::env(SYNTH_NETLIST_FILES)
+link_design hre
+read_constraints
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Add up the macro and cell area of the netlist
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "netlist: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+
+# Size the core for the target utilization, on whole sites and rows
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set margin_x $::env(CORE_MARGIN_X)
+set margin_y $::env(CORE_MARGIN_Y)
+if {$::env(CORE_AREA) eq ""} {
+  set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+  set sites [expr {round(sqrt($core_target / $::env(CORE_ASPECT_RATIO)) / $site_width)}]
+  set core_width [expr {$sites * $site_width}]
+  set rows [expr {round($core_width * $::env(CORE_ASPECT_RATIO) / $row_height)}]
+  set core_height [expr {$rows * $row_height}]
+  set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  set die [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]
+} else {
+  set core $::env(CORE_AREA)
+  set die $::env(DIE_AREA)
+}
+initialize_floorplan -die_area $die -core_area $core -site $::env(PLACE_SITE)
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Read back the core as the rows made it
+set core_box [$block getCoreArea]
+set core_llx [expr {double([$core_box xMin]) / $dbu}]
+set core_lly [expr {double([$core_box yMin]) / $dbu}]
+set core_urx [expr {double([$core_box xMax]) / $dbu}]
+set core_ury [expr {double([$core_box yMax]) / $dbu}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / (($core_urx - $core_llx) * ($core_ury - $core_lly))}]
+puts [format "floorplan: die %.3f x %.3f, core %.3f %.3f %.3f %.3f, utilization %.2f%%" \
+  [lindex $die 2] [lindex $die 3] $core_llx $core_lly $core_urx $core_ury $utilization]
+
+# Find a role's macros, ordered by the index in their instance names
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    if {![regexp {\[(\d+)\]} [$inst getName] -> index] && ![regexp {(\d+)\D*$} [$inst getName] -> index]} {
+      set index 0
+    }
+    lappend found [list $index [$inst getName] $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -dictionary -index 1 $found]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# Place a macro near x y, on the tracks of its pins, and report where it went
+proc place_at {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  puts [format "macro %-40s %-5s %9.3f %9.3f" [$inst getName] $orient \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+# Buffer macros in two rows of four facing pairs
+# Pairs are macros m and m+2, so both members of a pair are on the same write lane.
+# The west member of a pair faces east and the east member west, across a shared
+# channel; the north row is flipped so that clock, address and control pins sit at
+# the band end of each channel. Snapping to the pin tracks moves a macro by up to
+# half a track, so each row is asked for one track inside the core.
+set buffers [macros_of $::env(BUFFER_MACRO)]
+if {[llength $buffers] != $::env(BUFFER_MACROS)} {
+  error "floorplan: [llength $buffers] buffer macros, expected $::env(BUFFER_MACROS)"
+}
+set buffer_master [[lindex $buffers 0] getMaster]
+set buffer_width [expr {double([$buffer_master getWidth]) / $dbu}]
+set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
+set channel $::env(CHANNEL_WIDTH)
+set pair_width [expr {2 * $buffer_width + $channel}]
+set gap [expr {$core_urx - $core_llx - 4 * $pair_width}]
+set gap_needed [expr {$::env(MIN_ROW_WIDTH) + 2 * $::env(MACRO_ROWS_HALO_X)}]
+if {$gap < $gap_needed} {
+  error [format "floorplan: middle gap %.2f um, at least %.2f needed" $gap $gap_needed]
+}
+set pair_x [list $core_llx [expr {$core_llx + $pair_width}] \
+  [expr {$core_urx - 2 * $pair_width}] [expr {$core_urx - $pair_width}]]
+set north_y [expr {$core_ury - $buffer_height - 0.048}]
+set south_y [expr {$core_lly + 0.048}]
+foreach row {north south} y [list $north_y $south_y] first {0 8} orients {{R180 MX} {MY R0}} {
+  foreach slot {0 1 2 3} west_index {0 1 4 5} {
+    set x [lindex $pair_x $slot]
+    set west [lindex $buffers [expr {$first + $west_index}]]
+    set east [lindex $buffers [expr {$first + $west_index + 2}]]
+    place_at $west $x $y [lindex $orients 0]
+    place_at $east [expr {$x + $buffer_width + $channel}] $y [lindex $orients 1]
+  }
+}
+set band_lly [expr {double([[[lindex $buffers 8] getBBox] yMax]) / $dbu}]
+set band_ury [expr {double([[[lindex $buffers 0] getBBox] yMin]) / $dbu}]
+set gap_llx [expr {$core_llx + 2 * $pair_width}]
+set gap_urx [expr {$core_urx - 2 * $pair_width}]
+puts [format "floorplan: band %.2f to %.2f, middle gap %.2f to %.2f" $band_lly $band_ury $gap_llx $gap_urx]
+
+# Range-list macro after the header unit, facing east to the range-merge unit
+set band_middle [expr {($band_lly + $band_ury) / 2}]
+set range_list [macros_of $::env(RANGE_MACRO)]
+set range_master [[lindex $range_list 0] getMaster]
+set range_x [expr {$core_llx + $::env(HEADER_WIDTH)}]
+set range_y [expr {$band_middle - double([$range_master getHeight]) / $dbu / 2}]
+place_at [lindex $range_list 0] $range_x $range_y MY
+set merge_llx [expr {$range_x + double([$range_master getWidth]) / $dbu}]
+
+# Context-state macros stacked after the range-merge unit, facing west to it
+set states [macros_of $::env(STATE_MACRO)]
+set state_master [[lindex $states 0] getMaster]
+set state_height [expr {double([$state_master getHeight]) / $dbu}]
+set state_x [expr {$merge_llx + $::env(MERGE_WIDTH)}]
+place_at [lindex $states 0] $state_x $band_middle R0
+place_at [lindex $states 1] $state_x [expr {$band_middle - $state_height - 0.048}] R0
+set merge_urx [expr {$state_x + double([$state_master getWidth]) / $dbu}]
+
+# SNI queue macro near the east edge, facing the output slice
+set names [macros_of $::env(NAME_MACRO)]
+set name_master [[lindex $names 0] getMaster]
+set name_x [expr {$core_urx - $::env(OUTPUT_WIDTH) - double([$name_master getWidth]) / $dbu}]
+set name_y [expr {$band_middle - double([$name_master getHeight]) / $dbu / 2}]
+place_at [lindex $names 0] $name_x $name_y MY
+check_macros
+
+# Cut the rows around the macros and place taps
+tapcell -distance $::env(TAPCELL_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# Stop on a row piece too short for a tap
+set short_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set width [expr {double([$box xMax] - [$box xMin]) / $dbu}]
+  if {$width < $::env(MIN_ROW_WIDTH)} {
+    puts [format "row %s: %.2f um wide at %.2f %.2f" [$row getName] $width \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    incr short_rows
+  }
+}
+if {$short_rows} {
+  error "floorplan: $short_rows row pieces under $::env(MIN_ROW_WIDTH) um"
+}
+
+# Keep room around the range-merge unit for the functional change
+# The partial blockage caps the cell density between the range-list and state macros.
+set margin $::env(MERGE_MARGIN)
+create_blockage -region [list [expr {$merge_llx - $margin}] [expr {$range_y - $margin}] \
+  [expr {$merge_urx + $margin}] [expr {$range_y + double([$range_master getHeight]) / $dbu + $margin}]] \
+  -max_density $::env(MERGE_DENSITY)
+
+# Collect ports by prefix, buses in bit order
+proc ports_of {pattern} {
+  set found {}
+  foreach port [get_ports $pattern] {
+    set name [get_property $port name]
+    if {![regexp {\[(\d+)\]$} $name -> bit]} {
+      set bit 0
+    }
+    lappend found [list $bit $name]
+  }
+  set ordered {}
+  foreach pair [lsort -integer -index 0 $found] {
+    lappend ordered [lindex $pair 1]
+  }
+  return $ordered
+}
+
+# Place the pins: stream and verdicts west, names east, the rest north in the gap
+set west_span "[format %.2f $band_lly]-[format %.2f $band_ury]"
+set north_span "[format %.2f [expr {$gap_llx + $::env(MACRO_ROWS_HALO_X)}]]-[format %.2f [expr {$gap_urx - $::env(MACRO_ROWS_HALO_X)}]]"
+set clock_middle [expr {($gap_llx + $gap_urx) / 2}]
+set clock_span "[format %.2f [expr {$clock_middle - $::env(CLOCK_PIN_SPAN) / 2}]]-[format %.2f [expr {$clock_middle + $::env(CLOCK_PIN_SPAN) / 2}]]"
+set_io_pin_constraint -pin_names [concat [ports_of rec_*] [ports_of vrd_*]] -region left:$west_span
+set_io_pin_constraint -pin_names [ports_of sni_*] -region right:$west_span
+set_io_pin_constraint -pin_names {core_clk ctl_clk} -region top:$clock_span
+set_io_pin_constraint -pin_names [concat [ports_of csr_*] [ports_of scan_*] core_rst_n ctl_rst_n] -region top:$north_span
+
+# Keep each bus in bit order, in groups of 32 pins that the pin placer can seat
+foreach bus {rec_tdata rec_tkeep rec_tid vrd_tid vrd_code vrd_rel_tid sni_tdata sni_tkeep sni_tid sni_tuser
+  csr_wdata csr_rdata csr_awaddr csr_araddr scan_in scan_out} {
+  set bits [ports_of ${bus}*]
+  for {set first 0} {$first < [llength $bits]} {incr first 32} {
+    set_io_pin_constraint -pin_names [lrange $bits $first [expr {$first + 31}]] -group -order
+  }
+}
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+
+check_constraints
+
+save_stage floorplan

@@ -1,0 +1,62 @@
+# Layout settings of hre
+
+# Macros by role
+set ::env(BUFFER_MACRO) fakeram7_256x256
+set ::env(RANGE_MACRO) fakeram7_64x256
+set ::env(STATE_MACRO) fakeram7_64x28
+set ::env(NAME_MACRO) fakeram_256x64
+set ::env(BUFFER_MACROS) 16
+
+# Floorplan
+set ::env(PLACE_SITE) asap7sc7p5t
+# The outline follows the netlist until RTL freeze, when CORE_AREA and DIE_AREA
+# take the numbers that the last run printed.
+set ::env(CORE_UTILIZATION) 52
+set ::env(CORE_UTILIZATION_TOLERANCE) 1.0
+set ::env(CORE_ASPECT_RATIO) 0.75
+set ::env(CORE_AREA) {}
+set ::env(DIE_AREA) {}
+set ::env(CORE_MARGIN_X) 2.16
+set ::env(CORE_MARGIN_Y) 1.62
+set ::env(CHANNEL_WIDTH) 20.0
+set ::env(MIN_ROW_WIDTH) 14.0
+set ::env(MACRO_ROWS_HALO_X) 2.0
+set ::env(MACRO_ROWS_HALO_Y) 2.0
+set ::env(HEADER_WIDTH) 64.8
+set ::env(MERGE_WIDTH) 43.2
+set ::env(OUTPUT_WIDTH) 21.6
+set ::env(MERGE_MARGIN) 10.8
+set ::env(MERGE_DENSITY) 40
+set ::env(MERGE_UNIT) u_range_merge
+set ::env(UNIT_ORDER) {u_header u_range_merge u_write u_walker u_sni_queue}
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
+set ::env(TAPCELL_DISTANCE) 25
+set ::env(IO_PLACER_H) {M4 M6}
+set ::env(IO_PLACER_V) {M5 M7}
+set ::env(CLOCK_PIN_SPAN) 4.0
+
+# Power grid
+set ::env(BUMP_PITCH) 50.0
+set ::env(PDN_M5_WIDTH) 0.216
+set ::env(PDN_M5_PITCH) 2.7
+set ::env(PDN_M6_PITCH) 2.7
+set ::env(PDN_M7_PITCH) 6.25
+set ::env(PDN_TOP_WIDTH) 1.6
+
+# Scan
+set ::env(SCAN_CHAINS) 8
+set ::env(SCAN_EXCLUDE) {u_core_reset.* u_ctl_reset.*}
+set ::env(LOCKUP_CELL) DLLx1_ASAP7_75t_R
+set ::env(SCAN_ENABLE) scan_en
+set ::env(SCAN_CLOCK) core_clk
+set ::env(SCAN_BAND) 2.7
+
+# Placement
+set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
+set ::env(PLACE_DENSITY) 0.55
+set ::env(MAX_FANOUT) 24
+
+# Routing
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M7
+set ::env(MIN_CLK_ROUTING_LAYER) M4
