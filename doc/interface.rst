@@ -345,7 +345,9 @@ ACCEPT or RESTART, and busy from COMPLETE until its release.
 
 An open (``rec_tuser`` on the first beat of a packet) makes the context idle
 before the packet's first record, unless the context is busy, in which case
-the open is ignored and every record of the packet gets BUSY. An open with
+the open is ignored and the packet's records get BUSY for as long as the
+context stays busy. If the context is released before the packet ends, its
+later records find it idle and are judged by rule 8. An open with
 ``rec_tid`` out of range is ignored. A ClientHello fragment for an idle
 context starts a message whether or not an open came first, so after a core
 reset, or after the context was dropped, a flow can go on without a new open.
@@ -365,16 +367,18 @@ Throughput
 ----------
 
 The record stream accepts one beat per cycle plus at most one cycle for each
-record, whatever the record sizes. ``rec_tready`` falls only:
+record, whatever the record sizes, except in a sustained run of fragments
+that each need two edge-word reads, which is taken at one fragment every two
+cycles. ``rec_tready`` falls only:
 
 - during a core reset and for at most four cycles after it;
 - for one cycle for each header after the first that completes in one beat,
   since the header unit completes one header per cycle;
-- for one cycle when the first ClientHello record of a packet must read its
-  context state in the same cycle as the previous record writes it;
-- while the write queue is full, which a sustained run of fragments that each
-  need two edge-word reads can cause (``doc/specification.rst`` gives the
-  pattern and its rate).
+- for one cycle for each context-state write that meets the state read of a
+  packet's first record, up to three cycles in a row (the first record reads
+  the state only when its context is assembling);
+- while the payload delay is full because the write side is slower than the
+  input (``doc/specification.rst`` gives the patterns and their rates).
 
 The figure of the sustained workload is 100 times (beats plus handshake
 records) over the cycles from the first beat offered to the last accepted,

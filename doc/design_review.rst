@@ -1,0 +1,195 @@
+Design review
+=============
+
+Before any design work the plan was reviewed against the requirements alone,
+by working concrete cases through it and recomputing its budgets. R1 to R8 are
+the faults found that way and R9 to R14 those of a second reading of the
+plan. Every one was fixed in the plan, and no requirement was eased. The last
+column names the testbench runs (``+test=NAME``), the protocol model checks
+(``make model`` and the fault that ``make model-faults`` must find) and the
+run records that cover each row.
+
+The testbench has been run on the RTL for ``short``, ``workload``, ``cut``,
+``busy`` and ``limits`` without a verdict, name or release mismatch, but each
+of those runs still ends in errors, among them a control-register transfer
+left unanswered, so none of them counts as passed yet. ``resets``, ``walker`` and
+``registers`` have not yet been run on the RTL. Routing and the ECO have not
+yet been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A fresh context gets one 1,200-byte record at offset 0, 39 beats long,
+       and its packet ends at beat 19. M2 gives COMPLETE at H + 4 and the cut
+       shows at H + 19, so the MALFORMED that the plan promised cannot be
+       given within 9 cycles, no walk may start, no ``sni_`` packet follows
+       and the index is never released. 64 such packets stop the block.
+     - serious
+     - A record cut short keeps its header's verdict. A cut after ACCEPT or
+       RESTART drops the context and counts in CUT. A cut after COMPLETE sends
+       the walk request with the cut flag, so the ``sni_`` packet carries
+       status 2 and the release follows. MALFORMED is given only for a cut
+       inside a header.
+     -
+       - ``+test=cut`` (not yet passed)
+       - ``make model`` message check, fault ``message_cut_keeps_context``
+   * - R2
+     - One packet of 44 records of 26 bytes (1-byte fragments, offsets 0 to
+       43) for one context is allowed 36 beats plus 44 fragments, 80 cycles.
+       With records two cycles apart it takes 88 (90.9%), and 14-byte
+       records reach 72.7%.
+     - serious
+     - The header unit completes one header a cycle and passes a beat once
+       for each header ending in it. Only a packet's first record reads the
+       state macros, and later records take M2's result in the next cycle.
+       SKIPPED records touch no state. The figure counts handshake records.
+     -
+       - ``+test=short`` and ``+test=workload`` with ``FIGURE throughput_pct``
+         (not yet passed)
+       - ``make model`` pipeline_range check
+   * - R3
+     - Context 7 completes while ``sni_tready`` is held low for 2,000 cycles.
+       The classifier sees only the west side and cannot tell when the index
+       is free. An early open would clear the state under the walk and the
+       policy engine would get the new flow's name for the old one.
+     - serious
+     - ``vrd_rel_valid`` and ``vrd_rel_tid`` pulse on the west side when the
+       last beat of the context's ``sni_`` packet is accepted. Records and
+       opens for a busy context get BUSY and change nothing.
+     -
+       - ``+test=busy`` (not yet passed)
+       - ``make model`` message check (every completed message is released)
+   * - R4
+     - About 534 nets cross a 16 um channel mouth, which has 1,003 vertical
+       tracks on M3, M5 and M7 after the M5 straps, half of them 502. Rows
+       under 14 um beside a macro get no taps.
+     - minor
+     - Channels of 20 um, sized from the density bound in the
+       specification (section Channel width).
+     -
+       - the specification's derivation
+       - ``runs/001-first-placement.rst`` (estimated overflow at the channel
+         mouths while 512 read bits left each channel, fixed by the registered
+         first mux stage)
+       - global routing not yet run
+   * - R5
+     - Spare gates placed in the range-merge region drive nothing in the
+       base revision, against the rule that every cell serves the function.
+     - minor
+     - No spare cells. The region around the range-merge unit is kept at a
+       lower placement density as room for the ECO's cells.
+     -
+       - ``make check-floorplan`` in CI (region and density)
+       - ECO run not yet run
+   * - R6
+     - ``ctl_rst_n`` falls 30 ps before a core edge while M1 compares an
+       1,800-byte message with a limit of 1,500 that resets to 2,048. The
+       limit flops clear at an untimed moment, so the verdict and phase flops
+       can capture different outcomes.
+     - minor
+     - Both resets are asserted and released through two-flop synchronizers,
+       every other register resets synchronously, clocks run during reset,
+       and the minimum reset lengths are derived in the specification.
+     - ``+test=resets`` (not yet run)
+   * - R7
+     - With 48 contexts (12 buffer macros), ``rec_tid`` 48 maps onto context
+       0's words and overwrites them. With 13 or 15 macros one macro has no
+       facing partner.
+     - minor
+     - ``rec_tid`` at or above the number of contexts gets SKIPPED and stores
+       nothing. An odd last macro stands alone with a channel of its own.
+     -
+       - ``+test=limits`` at 64 contexts, where no index is out of range (not
+         yet passed)
+       - a run at 48 contexts not yet run
+   * - R8
+     - A fragment's edge word is still in the write queue when the next
+       fragment's merge read of the same word is issued, so the read returns
+       the old word and the merge loses the first fragment's bytes.
+     - minor
+     - A word pushed while the same word is queued merges into that entry,
+       and its merge read fills only the bytes that no push carried.
+     -
+       - ``make model`` pipeline_merge check, fault
+         ``pipeline_no_queue_merge``
+       - ``+test=limits``, fragments sharing edge words back to back and out
+         of order (not yet passed)
+   * - R9
+     - Packet A of context 5 ends with a record in M2 while packet B of
+       context 5 follows at once. B's first record read the state macros
+       before A's result was written, and forwarding worked only inside a
+       packet, so B loses A's fragment.
+     - serious
+     - The state for M2 is chosen by context, across packets: M2's own
+       result, then the kept state of the last record, then the macro data.
+     -
+       - ``make model`` pipeline_range check, fault
+         ``pipeline_forward_in_packet``
+       - ``+test=limits``, back-to-back packets of one context (not yet
+         passed)
+   * - R10
+     - A cookie-restarted ClientHello arrives as one fragment with a newer
+       message sequence, so it is both a restart and a whole message. Given
+       RESTART, the context holds its whole message and never walks.
+     - serious
+     - COMPLETE wins over RESTART.
+     -
+       - ``make model`` message check, fault
+         ``message_restart_hides_complete``
+       - ``+test=limits``, one-fragment cookie ClientHello (not yet passed)
+   * - R11
+     - A completing fragment of 1,200 bytes is cut 40 beats after its header.
+       A walk queued at the COMPLETE header reads bytes that never arrived
+       and can send a wrong name before the cut is seen.
+     - serious
+     - The walk is requested only after the record's full length has arrived
+       without a cut. A cut sends the walk request with the cut flag instead.
+     -
+       - ``make model`` message check, fault ``message_walk_at_header``
+       - ``+test=cut``, truncated completing fragment cut 40 beats later (not
+         yet passed)
+   * - R12
+     - A record for an idle context records message length 1,000 in M2. The
+       next record of the context, with message length 1,200 and range
+       [900, 1100), was clipped in M1 in the same cycle, before that length
+       was known, so it holds bytes past the message.
+     - serious
+     - The clip is made in M2 with the forwarded length.
+     -
+       - ``make model`` pipeline_range check, fault ``pipeline_clip_in_m1``
+       - ``+test=limits``, second record of a packet with another message
+         length (not yet passed)
+   * - R13
+     - After a core reset, or after its context was dropped, a flow sends its
+       next fragment without an open. The plan gave no behaviour for a
+       fragment to an idle context without an open.
+     - minor
+     - A ClientHello fragment for an idle context starts a message, with or
+       without an open.
+     -
+       - ``make model`` message check, fault ``message_idle_needs_open``
+       - ``+test=limits``, fragment for an idle context without an open, and
+         ``+test=busy``, reuse of released contexts without an open (not yet
+         passed)
+   * - R14
+     - A beat of payload at an offset that is not word aligned spans two
+       words, and so does every short fragment that crosses a word boundary.
+       With one bank write a cycle, a stream of such beats runs the write
+       side at half the input rate, and the payload delay fills.
+     - serious
+     - Two write lanes by macro parity, since consecutive words lie in macros
+       of opposite parity. Facing pairs are macros m and m + 2, which share a
+       channel and a lane. A merge read is made only when another byte of the
+       edge word is held.
+     -
+       - ``+test=workload`` and ``+test=short`` with ``FIGURE throughput_pct``
+         (not yet passed)
+       - the remaining pattern, fragments that need two merge reads, is given
+         in the specification

@@ -1,0 +1,172 @@
+Spicebush-HRE integration notes
+===============================
+
+``hre`` is a hard block in ASAP7 that reassembles DTLS ClientHello messages
+and extracts their server names. The chip places four copies, one for each
+100 Gb/s pipe, each between its flow classifier on the west and the policy
+engine on the east. The behaviour at the ports is specified in
+``doc/interface.rst`` and the plan behind it in ``doc/specification.rst``.
+These notes give what you need to place, connect, clock, power and test the
+block.
+
+Outline
+-------
+
+The block is a rectangle of 4:3 with its pins on three sides and nothing on
+the south edge. The outline follows the netlist until RTL freeze and is fixed
+from then on. The current run gives a die of 376.542 x 282.420 um. Take the
+size and pin positions from the LEF of the hand-off, not from this page.
+
+Signals use M1 to M7 inside the block. M8 and M9 carry only the supply mesh,
+whose M9 straps are the supply pins.
+
+Ports and sides
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports
+     - pins
+     - layers
+     - clock
+   * - west
+     - ``rec_``, record stream from the classifier (AXI4-Stream)
+     - 298
+     - M4, M6
+     - ``core_clk``
+   * - west
+     - ``vrd_``, verdicts and releases to the classifier
+     - 17
+     - M4, M6
+     - ``core_clk``
+   * - east
+     - ``sni_``, server names to the policy engine (AXI4-Stream)
+     - 83
+     - M4, M6
+     - ``core_clk``
+   * - north
+     - ``csr_``, control (AXI4-Lite)
+     - 98
+     - M5, M7
+     - ``ctl_clk``
+   * - north
+     - ``core_clk``, ``ctl_clk``, ``core_rst_n``, ``ctl_rst_n``
+     - 4
+     - M5, M7
+     -
+   * - north
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - M5, M7
+     - ``core_clk`` in shift mode
+
+The west and east pins lie within the band between the two macro rows, and
+the north pins within the gap in the middle of the north row, with the two
+clock pins within 4 um of its middle. Each bus is placed in bit order. On the
+west edge the data and byte enables lie lowest, the handshake and
+``rec_tid`` above them, and the ``vrd_`` ports highest, nearest the north
+row. The port budgets that the block was closed to, the time each port may
+use outside the block, are in the specification's table of port budgets.
+``vrd_`` has no ready, so the classifier's skid buffer must take every pulse.
+
+Clocks
+------
+
+``core_clk`` runs at 850 MHz and ``ctl_clk`` at 425 MHz. They come in on
+separate pins, but they must be synchronous, with rising edges aligned at the
+block's pins, because the block times the paths between them as ordinary
+single-cycle paths. ``csr_`` is timed on ``ctl_clk`` at the boundary, so
+drive and sample it on that clock. Both trees start at the pins in the north
+gap and are built to an insertion delay of at most 350 ps with skew within
+80 ps, so that the block balances with its neighbours. The measured insertion
+delay of each clock will be given with the hand-off once the tree is built.
+
+In shift mode both clocks run at 10 ns.
+
+Resets
+------
+
+``core_rst_n`` and ``ctl_rst_n`` are active low. Each may be asserted and
+released at any time, since each goes through a two-flop synchronizer in its
+own domain, and the two may be used alone or together in any order. Keep both
+clocks running while either reset is low, and hold each reset for at least its
+minimum length (8 ``core_clk`` cycles and 4 ``ctl_clk`` cycles, derived in
+the specification). No port accepts a transfer while the logic behind it is
+in reset. What each reset clears, and when the ready outputs rise again, is
+on the interface page. In scan test, ``scan_mode`` = 1 makes the reset pins
+drive the registers' resets directly, without the synchronizers.
+
+Power
+-----
+
+The block has one supply, VDD and VSS at 0.7 V typical, with no power
+switch. Its supply pins are the M9 straps, 1.6 um wide, one every 50 um for
+each rail, with the VSS straps halfway between the VDD straps in both
+directions (M8 straps below them run the other way).
+
+The static drop was planned against bumps at 50 um per rail on M9, each bump
+where an M8 and an M9 strap of its rail cross, and the VSS bumps shifted by
+half a pitch in x and y. If the chip's bumps are sparser, or land elsewhere
+over the block, the block's drop must be checked again. The block's limit of
+2% per rail runs from the bump to the cells, with 3 mW for each 256x256 macro
+and 1 mW for each other macro, all active. The drop in the package and above
+the bumps belongs to the chip's own share of the budget, since the two add.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - chains
+     - 8, ``scan_in[i]`` to ``scan_out[i]``
+   * - length
+     - balanced, 1,648 to 1,649 flops a chain in the current stitch
+   * - shift
+     - 100 MHz on both clocks, ``scan_en`` = 1, ``scan_mode`` = 1
+   * - capture
+     - ``scan_en`` = 0, ``scan_mode`` = 1
+   * - clocks in a chain
+     - ``core_clk`` and ``ctl_clk`` flops, with a lockup latch where a chain
+       passes from one to the other, and every chain ending on a
+       ``core_clk`` flop
+   * - outside the chains
+     - the four reset-synchronizer flops and the 20 SRAM macros
+
+``scan_en`` is also the test enable of every clock gate. Tie ``scan_en`` and
+``scan_mode`` to 0 in functional use. ``scan_out`` is driven from the last
+flop of each chain once the chains are stitched, and is 0 in the RTL. The
+order of every chain is written with the hand-off.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of a revision from its routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the layout, macros merged
+   * - LEF
+     - outline, pins, obstructions and supply pins
+   * - Liberty
+     - block timing at the slow and fast corners
+   * - netlist
+     - Verilog with scan stitched
+   * - SPEF
+     - extracted parasitics
+   * - SDC
+     - one file for each mode, ``func`` and ``shift``
+
+Two revisions are handed over. The base revision is the frozen design, and
+the ECO revision changes only the range-merge unit, so that a fragment whose
+message length differs from its context's recorded one, or that ends past it,
+drops the context with MALFORMED. Both have the same outline, pins, macros and clock
+tree, so either drops into the same place on the chip.

@@ -1,0 +1,885 @@
+Spicebush-HRE specification
+===========================
+
+Spicebush-HRE takes DTLS records from the flow classifier, reassembles the
+fragmented ClientHello of up to 64 flows, and sends the server name of each
+finished message to the policy engine. It is hardened as one flat block,
+``hre``, in ASAP7 at 850 MHz, and the chip places four copies, one for each
+100 Gb/s pipe. What you see at the ports and registers, including the verdict
+codes and rules, the server name status and every register, is specified in
+``doc/interface.rst``. This page is the plan behind it: the pipeline cycle by
+cycle, the floorplan, the clocks, the power grid, scan, and the protocol
+models of the context state and its pipelines.
+
+Figures that rest on the SRAM models are estimates, because the fakeram
+macros of the kit have a typical view only (0.7 V, 25 C, 218 ps clock to
+output, 50 ps setup and hold on every input). They are marked "(estimate)".
+
+Units
+-----
+
+Each unit is one module in ``rtl/``. SRAMs, clock gates and reset
+synchronizers sit behind wrappers, and ``rtl/hre_pkg.sv`` holds the shared
+constants, the verdict codes and the buffer address map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - header unit
+     - ``hre_header``
+     - ring of three beats, record framing, header fields from a 64-byte
+       window of the current and previous beat, rules 3 to 6 of the verdict
+       list
+   * - range-merge unit
+     - ``hre_range_merge``
+     - context phases, state macros, rule 7 and rules 8 to 11, forwarding,
+       cut handling
+   * - verdict port
+     - ``hre_verdict``
+     - ``vrd_`` output registers, release pulses
+   * - payload delay
+     - ``hre_payload_delay``
+     - holds beats until their records' decisions, forms one payload
+       segment a cycle
+   * - write unit
+     - ``hre_write``
+     - rotation, open-word merge, write queue, merge reads, two write lanes,
+       walk requests
+   * - buffer bank
+     - ``hre_buffer_bank``
+     - 16 buffer macros, address map, write lanes, registered read mux
+   * - extension walker
+     - ``hre_walker``
+     - walk queue, ClientHello and extension walk, name copy
+   * - SNI queue
+     - ``hre_sni_queue``
+     - name store macro, descriptor FIFO, ``sni_`` output slice
+   * - control registers
+     - ``hre_csr``, ``hre_counters``
+     - AXI4-Lite slave and limits (control domain), event counters (core
+       domain)
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - contents
+   * - fragment buffer
+     - ``fakeram7_256x256``
+     - 16
+     - 64 contexts of 2 KB, 64 words of 32 bytes each
+   * - range list
+     - ``fakeram7_64x256``
+     - 1
+     - eight ranges per context, each a valid bit, an 11-bit start and a
+       12-bit end
+   * - context state
+     - ``fakeram7_64x28``
+     - 2
+     - epoch and message length in one, message sequence in the other, read
+       and written together
+   * - SNI queue
+     - ``fakeram_256x64``
+     - 1
+     - name bytes, eight a word
+
+Word w of context c lives in buffer macro (c / 4 + w mod 4) mod M at address
+{w mod 4, c mod 4, w / 4}, where M is the number of buffer macros, a quarter
+of the number of contexts. A fragment's consecutive words therefore land in
+consecutive macros, which alternate in parity when M is even. Every macro is single-port
+without a byte mask, so a partial word is written by a merge read, a merge
+and a full write. The phases of the 64 contexts stay in flip-flops, so a core
+reset makes every context idle at once and no memory is ever read before it
+was written.
+
+Pipeline
+--------
+
+The verdict codes and the rules that choose them are the interface page's,
+and ``hre_pkg`` names the codes ``VRD_ACCEPT`` to ``VRD_SKIPPED``. Cycles are
+counted from H, the cycle in which the beat that completes a record's header
+is accepted. P is the cycle of that header's pass through
+the header unit, H + 1 at best.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - header unit and range merge
+     - payload and write side
+   * - P
+     - header pass, with fields extracted and classed, and a state read for
+       a packet's first record whose context is assembling
+     -
+   * - P + 1 (M1)
+     - rule 7 checks against ``MSG_LIMIT``, and the context's phase and
+       state loaded for M2
+     - the beat leaves the ring after its last pass
+   * - P + 2 (M2)
+     - verdict, clip to the recorded length, merge, compaction, completion,
+       phase update, all from registers
+     - the beat waits in the payload delay
+   * - P + 3
+     - ``vrd_`` drives the verdict, and the state of an ACCEPT, RESTART or
+       COMPLETE is written to the state macros
+     -
+   * - P + 4
+     - the decision (clipped range and held-neighbour flags) reaches the
+       payload delay
+     - one payload segment a cycle to the write unit
+   * - P + 5 on
+     -
+     - rotation, open-word merge, write queue, merge reads and lane writes,
+       then the walk request after the completing message's last word
+       write
+
+P is later than H + 1 only when the beat waits behind extra passes of the
+beat before it, when its record is the second to fourth header of its beat,
+or when a packet's first record is held for the state port (up to three
+cycles, below). No beat is accepted in a cycle in which a first record may
+be held, so P is at most H + 6 and ``vrd_`` pulses at H + 9 at the latest,
+which is the verdict limit of the interface page.
+
+Range update
+~~~~~~~~~~~~
+
+The range update is the state-dependent step. M2 works from one register,
+the loaded state, and its result is loaded back for the next record of the
+same context in the same edge, so a fragment's update, with forwarding to the
+next fragment of its context, completes in the two cycles M1 and M2. The
+state for M2 is taken from the first source in this order:
+
+1. the result of the record now in M2, when it has the same context;
+2. the kept state, the result of the last record that passed M2, when its
+   context matches (this forwards across packets);
+3. the macro read data, for a packet's first record whose context is
+   assembling.
+
+Records after the first in a packet never read the macros, because they share
+its context. A context that is idle or busy needs no state. The clip to the
+recorded message length is made in M2 with the forwarded length, since M1
+cannot know a length that the record ahead of it records in the same cycle.
+
+The three state macros are driven together with one address, and each has a
+single port. A write takes the port in the cycle after its record's M2, and only ACCEPT, RESTART and COMPLETE
+write. A packet's first record whose read meets a write waits one cycle, with
+``rec_tready`` low, and tries again. Up to three writes can follow one
+another, so the wait is up to three cycles. The protocol model found the
+three-cycle case (section Protocol models).
+
+The phase of each context is held in flip-flops, looked up in M1 and updated
+after M2. M1 takes the same cycle's M2 result or a cut that drops the
+context, and a release of the same cycle wins over both, so the phase seen in
+M2 is always the newest.
+
+Write side
+~~~~~~~~~~
+
+The payload delay holds each beat until the decisions of every record in it
+are known, then hands the write unit one segment a cycle: the tail of the
+record that continues from the previous beat, then one slot for each record
+whose header ends in the beat, stored or not. The write unit rotates the
+segment to its offset within a word. A partial word is kept in the open-word
+register, and the next segment of the same word, for example a contiguous
+fragment of the same context, merges there without a read.
+
+Words leave the open word into a write queue of four entries. A push to a
+word that is already queued merges into that entry, which is how a merge read
+of a word still in the queue takes the queued bytes. An entry whose other
+bytes are held (a held byte elsewhere in its word, not only next to the
+fragment) issues a merge read before it may be written. Merge reads are one a
+cycle. A write of a word lands in the lane of its macro's parity, so two
+words of one beat, which are in macros of opposite parity, are written in the
+same cycle. A lane never writes the macro that a merge read uses in the same
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - merge read
+     - write
+   * - t
+     - entry selected, one a cycle
+     - entry selected, one a lane, not the read's macro
+   * - t + 1
+     - request presented to the bank from flops
+     - word presented from flops, landing at the end of the cycle
+   * - t + 2
+     - macro output into the channel register at the channel mouth
+     -
+   * - t + 3
+     - channels ORed into the bank register
+     -
+   * - t + 4
+     - data valid (``BANK_READ_LATENCY`` is 3 from presentation) and merged
+       into the entry's free bytes
+     -
+
+The walker's reads use the same read port when no merge read is issued and
+its macro is not written in that cycle, so a fragment always goes first.
+
+The walk of a completed message is requested in the cycle after the last
+word write of that message was presented, once no queue entry and no open
+word of its context remain. A record cut short after COMPLETE requests a walk
+with the cut flag at once, and the walker then sends status 2 without
+reading. One walk request is pending at a time, and segment intake waits
+meanwhile. A stored fragment overwrites held bytes at the same offsets, so a
+later copy of a byte wins.
+
+Contexts
+--------
+
+A context moves through these phases. Idle, assembling and busy are the
+range-merge unit's flip-flops, and the busy sub-phases are owned in turn by
+the write unit, the walk queue, the walker and the SNI queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - entered by
+     - left by
+   * - idle
+     - reset, open, MALFORMED, a cut after ACCEPT or RESTART, release
+     - a stored ClientHello fragment (rule 8), with or without an open
+   * - assembling
+     - ACCEPT, RESTART
+     - COMPLETE, MALFORMED, open, a cut after ACCEPT or RESTART
+   * - busy, filling
+     - COMPLETE
+     - the completing record's end, whole or cut
+   * - busy, walk queued
+     - walk request (cut flag set by a cut)
+     - the walker taking it, in completion order
+   * - busy, walking
+     - the walker
+     - the descriptor and name bytes queued for ``sni_``
+   * - busy, name queued
+     - the walker
+     - the last beat of its ``sni_`` packet accepted, then the release
+       pulse
+
+While a context is busy every record for it gets BUSY and changes nothing,
+and an open for it is ignored. An open is judged only at its packet's first
+record. If the context is released while the rest of that packet is still
+arriving, the later records see an idle context and start a message, as any
+fragment for an idle context does. A record cut short keeps its header's
+verdict. Its cut after ACCEPT or RESTART drops the context, and its cut after
+COMPLETE sends the walk request with the cut flag, so every COMPLETE still
+ends in exactly one ``sni_`` packet and one release.
+
+Throughput
+----------
+
+The record stream takes one beat a cycle plus at most one cycle for each
+record, with the one exception given below. The causes of ``rec_tready``
+falling, all of them, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - cycles lost
+   * - core reset, and the first cycle after it
+     - the reset and one cycle
+   * - a further header ending in a beat after the current one
+     - one for each extra header, a cycle late because the ring of three
+       beats takes one more beat first
+   * - a packet's first record whose context is assembling meets a state
+       write in its pass
+     - one for each such write, up to three in a row
+   * - the payload credit runs out, when the beats in the ring, the hand-off
+       register and the payload delay reach ``PAYLOAD_BEATS`` (7)
+     - while the write side is slower than the input (the cases below)
+
+A beat keeps its credit for at least six cycles, until its last record's
+decision reaches the payload delay, so six credits sustain a beat a cycle and
+the seventh absorbs jitter. The write side is slower than the input in three
+cases:
+
+- a beat with a tail and k new records takes 1 + k segment cycles against
+  max(1, k) on the input side, which is still within the allowance;
+- fragments that each need two merge reads (held bytes on both sides, in two
+  different words) are taken at one every two cycles, because merge reads
+  are one a cycle, and for records under 32 bytes that is below the
+  allowance (two cycles against 1.84 for 27-byte records that each fill a
+  gap across a word boundary, 92%);
+- after a COMPLETE, intake waits until that message's last word write was
+  presented, a few cycles.
+
+The second case is the one pattern that the design does not keep within one
+cycle per record. A second read path would need 256 more bits out of each
+channel, which the channel width derived below does not hold. The sustained
+workload measures the figure with ``FIGURE throughput_pct``, and the locked
+goal holds it at 100 or more.
+
+Resets
+------
+
+Each reset pin is synchronized by two flip-flops in its own domain, and every
+other register resets synchronously. What each reset clears, and what the
+ports show during and after it, is on the interface page. The minimum lengths
+are derived here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - needs
+     - minimum
+   * - ``core_rst_n``
+     - two edges through the synchronizer, then one edge of synchronous
+       reset, which clears every pipeline and queue at once, then two cycles
+       so that a control-domain event in flight (a CLEAR lasts two core
+       cycles) is seen whole or not at all, rounded up to whole ``ctl_clk``
+       cycles
+     - 8 ``core_clk`` cycles
+   * - ``ctl_rst_n``
+     - two edges through the synchronizer, one edge of reset, which drops
+       an AXI4-Lite transfer in flight, and one spare cycle
+     - 4 ``ctl_clk`` cycles (8 core cycles)
+
+A reset of both domains together clears both sides, with the same minimums,
+and the two may start and end in any order. A control reset alone leaves the
+core running on the reset values of the limits. Because ``ctl_clk`` and
+``core_clk`` are synchronous and every register changes only on a clock edge,
+the core never samples a limit in mid-change. A core reset alone leaves the
+registers readable, and the counters read zero.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - settings
+   * - ``func``
+     - ``core_clk`` 1.176 ns, ``ctl_clk`` 2.352 ns, synchronous, rising
+       edges aligned
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+   * - ``shift``
+     - both clocks at 10 ns
+     - ``scan_en`` = 1, ``scan_mode`` = 1, eight chains
+
+The control-to-core and core-to-control paths are ordinary single-cycle paths
+of 1.176 ns and need no exception, because a control register holds its value
+for two core cycles and a CLEAR is turned into one core event.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a 4:3 rectangle sized for 52% utilization, standard cells and
+macros over the core area. The macro areas come from the kit's LEFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - area (um2)
+   * - 16 buffer macros
+     - 33.25 x 84.0
+     - 44,688.0
+   * - range list
+     - 33.25 x 46.8
+     - 1,556.1
+   * - 2 context-state macros
+     - 14.63 x 6.0
+     - 175.6
+   * - SNI queue
+     - 16.72 x 42.0
+     - 702.2
+   * - macros
+     -
+     - 47,121.9
+   * - standard cells, planning figure
+     -
+     - 6,000
+
+With the planning figure the core needs (47,121.9 + 6,000) / 0.52 =
+102,157 um2, so 369.1 x 276.8 um at 4:3. The floorplan script repeats this
+sum on every netlist, from the cell area that the netlist reports, and rounds
+the width to whole sites (0.054 um) and the height to whole rows (0.27 um).
+The first synthesis gave 5,924 um2 of cells. The latest floorplan run read
+6,916 um2 and made a core of 372.222 x 279.180 um (52.00%) inside a die of
+376.542 x 282.420 um, with margins of 2.16 um at the sides and 1.62 um at the
+top and bottom. The outline is fixed at RTL freeze, from the netlist of that
+day.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The buffer macros stand in a north row and a south row of eight, each row
+four facing pairs. A pair is macros m and m + 2, which have the same parity
+and so share one write lane. Their pins face a shared vertical channel. The
+north row is R180 and MX and the south row MY and R0, so each macro's clock,
+address and control pins sit at the band end of its channel. A row takes
+8 x 33.25 + 4 x 20 = 346 um, which leaves a middle gap of 26.2 um in the
+current core. The gap holds the north pins and the clock entry, and its rows
+are wider than the 14 um that a tap needs. The band between the rows, 111 um
+tall, holds the logic in data-flow order from west to east: header unit,
+range-list macro, range-merge unit, the two context-state macros, payload
+delay and write unit, the bank's read register, the walker, the SNI queue
+macro and the output slice. The region around the range-merge unit is kept at
+40% placement density, as room for the ECO's cells, since every cell must
+serve the function and no spare cells are placed. With an odd number of
+buffer macros (52 or 60 contexts) the last macro stands alone with its own
+channel.
+
+Channel width
+~~~~~~~~~~~~~
+
+Each channel is sized by the density bound, which says that no routing fits
+in fewer tracks than the number of nets that cross a cut ("A Manhattan channel router with
+good theoretical and practical performance", section 1, on density and
+flux). Here the nets run along the channel, so the cut is horizontal, at the
+channel mouth, and the tracks are the vertical ones. M3, M5 and M7 are all
+vertical, and their tracks add up as in a channel routed on several layers of
+one direction ("Detailed Routing (Part IV)", section on three-layer channel
+routing). The nets that cross the mouth are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+   * - write bus of the channel's lane (both macros have the same parity)
+     - 256
+   * - read bits after the channel's first mux stage, registered at the mouth
+     - 256
+   * - two macro addresses
+     - 16
+   * - two chip enables and two write enables
+     - 4
+   * - two registered read selects
+     - 2
+   * - clock
+     - 1
+   * - total
+     - 535
+
+The vertical tracks come from the technology LEF, less the power straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - pitch (um)
+     - tracks in 20 um
+     - taken by straps
+     - left
+   * - M3
+     - 0.036
+     - 555
+     - 0
+     - 555
+   * - M5
+     - 0.048
+     - 416
+     - 89 (a pair of 0.216 um straps every 2.7 um, 12 tracks a pair)
+     - 327
+   * - M7
+     - 0.064
+     - 312
+     - 64 (a 0.544 um strap every 3.125 um, 10 tracks each)
+     - 248
+   * - total
+     -
+     - 1,283
+     -
+     - 1,130
+
+Holding the nets to about half the tracks leaves room for pin access, the
+mux cells and buffers in the channel, and the tracks that the cells' own pins
+use on M3. Half of 1,130 is 565, which holds 535 with 5% to spare. A channel
+offers 56.6 free vertical tracks per um with these straps, so the bound needs
+at least 2 x 535 / 56.6 = 18.9 um. With the plan's first grid (M5 pairs every
+5.4 um, M7 only at the bump pitch) it offered 62.4 per um and needed 17.2 um.
+The channel is 20 um, which holds both and leaves rows wide enough for taps.
+The straps that the static drop needs (section Power grid) took most of the
+margin, so if the router congests at the channel mouths, the M7 straps are
+the first to leave the channels. The macro pins themselves are not denser
+than the tracks. The 256 read pins of a macro lie along 37 um on M4, one
+every 0.144 um, which is four M3 tracks, so the flux bound of the same
+section is far below the density here.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports
+     - pins
+     - layers
+     - span
+   * - west
+     - ``rec_``, ``vrd_``
+     - 315
+     - M4, M6
+     - across the band
+   * - east
+     - ``sni_``
+     - 83
+     - M4, M6
+     - across the band, facing the output slice
+   * - north
+     - ``csr_`` (98), clocks, resets, ``scan_`` (18)
+     - 120
+     - M5, M7
+     - the middle gap of the north row, clocks within 4 um of its middle
+
+Buses are placed in bit order. Signals route on M1 to M7, and M8 and M9 carry
+only the supply mesh.
+
+Timing budgets
+--------------
+
+The clock period is 1.176 ns. Every budget below keeps the setup uncertainty
+of 35 ps and a 5% derate out of the cycle.
+
+Read path
+~~~~~~~~~
+
+The plan budgeted the read path, from a buffer macro through two mux stages
+to the walker's register, at about 60% of the cycle, 706 ps, of which the
+macro takes 218 ps (estimate). The first placement missed it by 729 ps,
+because synthesis merged the first stage across channels and 512 read bits
+left each channel (run record ``runs/001-first-placement.rst``). The
+registered first stage that the plan allows was then taken, and the read
+latency became three cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget (ps)
+   * - macro clock to output (estimate)
+     - 218
+   * - first mux stage, an AND-OR of the channel's two macros
+     - 40
+   * - wire from the farthest read pin to the channel register (up to 84 um)
+     - 80
+   * - register setup
+     - 30
+   * - total, macro to channel register
+     - 368
+   * - channel register clock to output
+     - 50
+   * - wire from the farthest channel mouth to the bank register (up to about
+       190 um, buffered)
+     - 200
+   * - OR of eight channels
+     - 60
+   * - register setup
+     - 30
+   * - total, channel register to bank register
+     - 340
+
+Both segments leave more than half the cycle, which absorbs the slow corner
+on the cells.
+
+Write bus and macro inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's 256-bit bus leaves flops in the write unit and reaches the eight
+macros of its parity, four channels, up to about 190 um along the band and 44
+um into a channel. Addresses, chip enables and write enables are decoded in
+the request cycle from flopped requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget (ps)
+   * - flop clock to output
+     - 50
+   * - request decode and address mux (addresses only)
+     - 120
+   * - buffered wire and fan-out to eight macros
+     - 300
+   * - macro setup (estimate)
+     - 50
+   * - total
+     - 520
+
+Range update
+~~~~~~~~~~~~
+
+M2 runs from the loaded state register through the eight range comparisons,
+the merge, compaction, completion and the verdict into the kept-state and
+loaded-state registers. Its budget is the cycle less 35 ps of uncertainty,
+60 ps of derate, 50 ps clock to output and 15 ps setup, so 1,016 ps. The
+state read path, from the macros beside the unit through the source mux into
+the loaded-state register, needs 218 ps (estimate) plus about 150 ps of mux
+and wire. The state macros' address and chip enable are decoded in P from the
+ring's context index and the phase flops, and need the macros' 50 ps setup
+(estimate). The ECO adds a length comparison to M2, which the region's lower
+density leaves room for.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the block
+     - left inside
+   * - ``rec_``, ``vrd_``
+     - 470 ps
+     - 706 ps
+   * - ``sni_``
+     - 590 ps
+     - 586 ps
+   * - ``csr_`` (``ctl_clk``)
+     - 1,060 ps
+     - 1,292 ps
+
+Clocks
+------
+
+Both trees start at the clock pins in the middle of the north gap and run
+down the gap into the band, then east and west along it. Every macro's clock
+pin lies on a band edge, at the mouth of its channel, so one tree in the band
+reaches all 20 macros and every flip-flop. The farthest sinks are 350 to 370
+um from the pins, counting along the routes (350 um to the clock pins of the
+south-west pair). The 350 ps insertion limit leaves about 1 ps per um, so the
+trees use strong buffers and trunks on M6 and M7 rather than the tree
+builder's defaults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment of ``core_clk``
+     - budget (ps)
+   * - pin to root buffer
+     - 20
+   * - trunk on M6 and M7, about 280 um, four repeaters
+     - 130
+   * - branch to a channel mouth or a row cluster, up to 90 um
+     - 60
+   * - clock gate
+     - 40
+   * - leaf buffers and wires
+     - 60
+   * - total
+     - 310
+
+Skew stays within 80 ps on each clock, counting the macro clock pins as sinks.
+``ctl_clk`` reaches only the control registers near the north gap and the
+scan lockup latches. The project's own script measures insertion and skew on
+both clocks.
+
+Power grid
+----------
+
+Rails run on M1 and M2. Straps run on M5 and M6 over cells and macros alike,
+and the M5 straps reach the macros' M4 supply pins. M7 straps join them to a
+mesh on M8 and M9, whose straps are the block's supply pins.
+
+The static drop is judged against the chip's bumps, not against every top
+strap. The bumps are assumed at 50 um per rail on M9, the VSS array shifted by
+half a pitch from the VDD array, and every bump where an M8 and an M9 strap of
+its rail cross. The limit is 2% per rail, 14 mV of the 0.7 V typical supply,
+from the bump to the cells. The macros are taken at 3 mW for each 256x256
+macro and 1 mW for each other, all active, so 52 mW in all, and the cells at
+about 20 mW until the power check gives the workload's figure.
+
+A hand estimate shows where the drop goes. Over a buffer macro the load is
+1.07 uW/um2, 1.53 uA/um2 at 0.7 V, and the sheet resistances are taken from
+the platform's RC settings (M5 0.46, M6 0.38, M7 0.40 ohm per square, and M8
+and M9 assumed no better than M7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - M7 straps every 50 um per rail (bump pitch)
+     - M7 straps every 6.25 um
+   * - M9 and M8 from the bump, four arms of 25 um, 1.6 um wide
+     - 3.0 mV
+     - 3.0 mV
+   * - M7 from an M8 crossing, 25 um each way
+     - 17.6 mV
+     - 2.2 mV
+   * - M6 to the nearest M7 strap
+     - 3.4 mV
+     - 0.1 mV
+   * - M5, M2 and M1 to the cells and macro pins
+     - 0.6 mV
+     - 0.6 mV
+   * - total
+     - 24.6 mV (3.5%)
+     - 5.9 mV (0.8%)
+
+M7 straps at the bump pitch alone break the limit, so they are placed every
+6.25 um, with M5 straps of 0.216 um and M6 straps every 2.7 um. The grid
+analysis of the router on the placed design, with the 83 feed points of this
+bump model and SS Liberty at 0.2 activity, gave 1.80% on VDD and 1.68% on VSS
+with this grid, against 5.5% and 7.0% with the platform's own pitches
+(estimate, no clock tree yet). The worst points were the dense middle of the
+band and the two context-state macros. The hand estimate is lower because it
+leaves out the vias, the cells' own rails and the denser logic of the band,
+and because the analysis took 87.8 mW from SS Liberty, so sign-off's figure
+governs.
+
+Scan
+----
+
+Every flip-flop except the four of the reset synchronizers is a scan flop,
+stitched after global placement into eight chains of balanced length, each
+ending on a ``core_clk`` flop near the north edge. A chain that passes from
+``ctl_clk`` flops to ``core_clk`` flops has a lockup latch there. The macros
+are not in a chain. ``scan_en`` is also the clock gates' test enable, and
+``scan_mode`` makes the reset pins drive the synchronous resets directly.
+The latest stitch made eight chains of 1,648 to 1,649 flops, so one load takes
+1,649 shift cycles, 16.5 us at 10 ns.
+
+Protocol models
+---------------
+
+Two Murphi models check the per-context protocol and the two pipelines that
+read and write its state. They were written alongside the range-merge unit
+and follow the cycle decisions of its RTL. ``make model``
+generates, compiles and runs them and fails if either finds an error.
+``make model-faults`` runs each known fault and passes only if every one is
+found. Both run outside CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - size
+     - states
+     - time
+     - result
+   * - ``message``, the per-context protocol
+     - 2 contexts, messages of 4 or 5 bytes, 2 ranges, 2 message
+       generations
+     - 4,198,820
+     - 198 s
+     - no error
+   * - ``pipeline_range``, range update cycle by cycle
+     - 2 contexts, 2-byte messages of 1 or 2 bytes
+     - 141,998
+     - 22 s
+     - no error
+   * - ``pipeline_merge``, edge merge cycle by cycle
+     - 2 contexts, one 3-byte word each, 2 queue entries, 2 waiting
+       decisions
+     - 491,338
+     - 105 s
+     - no error
+
+The message model (``model/message.m``) holds each context's phase, ranges
+and stored bytes, the record in flight, the walk queue, the walker, the name
+queue and the order of completions. Its messages are the packet start with or
+without an open, a ClientHello fragment header, any other header, a record's
+end, its cut, a cut inside a header, the packet end, the walk, the queued
+name, the sent name with its release, and one core reset anywhere on a path.
+A message that a phase does not expect is an error. It checks that each busy
+sub-phase has exactly one owner, that every busy context owes exactly one
+name, that names leave in completion order, that a walk reads only bytes of
+its own message that were written, that no assembling context holds its whole
+message, and, as liveness, that every completed message is released.
+
+The pipeline model (``model/pipeline.m``) steps one core cycle per rule, with
+the record offered and the release chosen freely in each cycle. Its range part
+has the state macros with one port, the pass with its hold, M1's source
+choice, M2, the kept state and the write a cycle after M2. It checks in M2
+that every record of an assembling context sees exactly the state that its
+context's previous record left. Its merge part has the waiting decisions, the
+write queue with merging, merge reads with the bank's latency, the two lanes
+with the macro rule, the bank bytes and the walk request. It checks that the
+walk reads only bytes of the current message that have landed, that no write
+is left for a walked context, that a word is held by one queue entry, and, as
+liveness, that the pipelines always drain.
+
+What the models leave out, to stay within five minutes each:
+
+- the two pipelines are checked one at a time, each with the other made
+  atomic, so their coupling is covered only through the range part's check
+  that M2 sees the state of record order, which is what the merge part takes
+  as its input;
+- the pipeline model has no cuts, opens, restarts or stale records (the
+  message model has them) and reads the phase in M2, where the RTL looks it
+  up in M1 with forwarding;
+- the merge part has one word per context, so the open-word register, two
+  words in one segment and the odd-macro case are left to the testbench;
+- three contexts take more than five minutes with the liveness check, so
+  they are not part of ``make model``. Run once without liveness, the range
+  part at three contexts found no error (2,242,124 states, 155 s), and the
+  merge part had found none in 17 million states when it was stopped after
+  15 minutes, which is not a pass.
+
+What had to be decided while writing them:
+
+- A ClientHello fragment for an idle context starts a message whether or not
+  an open came first. Without it, a fragment after a core reset or after a
+  drop is a message that no state expects.
+- A one-fragment newer message is COMPLETE, not RESTART, else the context
+  holds its whole message and never walks.
+- The walk is requested only after the completing record has ended without a
+  cut, and a cut after COMPLETE goes through the walk queue, not straight to
+  the name queue, else names leave out of completion order.
+- A release in the middle of a packet whose open was ignored lets the
+  packet's later records start a message. The interface page said that every
+  record of such a packet gets BUSY, which held only without a release.
+- The state for M2 is chosen by context, across packets, from M2's result,
+  then the kept state, then the macros, and the clip is made in M2.
+- A packet's first record can be held for up to three cycles by state writes.
+  The model found it with single-record packets for contexts 0, 1 and 1, one
+  a cycle, the first two starting messages and the third completing context
+  1, followed by a packet for context 0, whose pass waits for all three
+  writes. The interface page said one cycle.
+
+Each fault below was put into the models and found. The failing traces are
+listed as testbench cases with the testbench's own runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault (``make model-faults`` name)
+     - found as
+   * - ``message_cut_keeps_context``: a cut after ACCEPT keeps the context
+     - a walk of a byte that was never written
+   * - ``message_restart_hides_complete``: a whole newer message gets
+       RESTART
+     - an assembling context holding its whole message
+   * - ``message_walk_at_header``: the walk is queued at the COMPLETE header
+     - bytes stored into a context under walk
+   * - ``message_cut_skips_walk_queue``: a cut COMPLETE goes straight to the
+       name queue
+     - names out of completion order
+   * - ``message_idle_needs_open``: a fragment for an idle context needs an
+       open
+     - a fragment that no state expects
+   * - ``pipeline_forward_in_packet``: forwarding only inside a packet
+     - a packet's first record taking state that was never written
+   * - ``pipeline_clip_in_m1``: the clip made in M1
+     - held bytes past the recorded length
+   * - ``pipeline_read_beside_write``: no hold when a read meets a write
+     - a packet's first record taking state that the meeting write had not
+       yet stored
+   * - ``pipeline_no_queue_merge``: no merge into a queued word
+     - a full write overtaken by an older partial write whose merge read was
+       in flight, and a walk of a byte lost that way
+   * - ``pipeline_walk_before_writes``: the walk requested at the last
+       segment
+     - a walk of a byte that has not landed
