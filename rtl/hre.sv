@@ -109,7 +109,7 @@ module hre
   logic seg_ready;
   logic seg_pending;
   logic [255:0] seg_data;
-  logic [4:0] seg_rotation;
+  logic [7:0][4:0] seg_shift;
   logic [CTX_W-1:0] seg_ctx;
   logic [WORD_W-1:0] seg_word;
   logic [31:0] seg_low_mask;
@@ -183,6 +183,7 @@ module hre
   hre_header u_header (
     .core_clk        (core_clk),
     .core_rst        (core_rst),
+    .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .rec_tdata       (rec_tdata),
     .rec_tkeep       (rec_tkeep),
@@ -278,6 +279,7 @@ module hre
   hre_payload_delay u_payload_delay (
     .core_clk           (core_clk),
     .core_rst           (core_rst),
+    .core_rst_n         (core_rst_n),
     .scan_en            (scan_en),
     .beat_valid         (beat_valid),
     .beat_data          (beat_data),
@@ -303,7 +305,7 @@ module hre
     .seg_ready          (seg_ready),
     .seg_pending        (seg_pending),
     .seg_data           (seg_data),
-    .seg_rotation       (seg_rotation),
+    .seg_shift          (seg_shift),
     .seg_ctx            (seg_ctx),
     .seg_word           (seg_word),
     .seg_low_mask       (seg_low_mask),
@@ -325,7 +327,7 @@ module hre
     .seg_ready     (seg_ready),
     .seg_pending   (seg_pending),
     .seg_data      (seg_data),
-    .seg_rotation  (seg_rotation),
+    .seg_shift     (seg_shift),
     .seg_ctx       (seg_ctx),
     .seg_word      (seg_word),
     .seg_low_mask  (seg_low_mask),
@@ -356,6 +358,7 @@ module hre
   hre_buffer_bank u_bank (
     .core_clk            (core_clk),
     .core_rst            (core_rst),
+    .core_rst_n          (core_rst_n),
     .test_enable         (scan_en),
     .wr_valid            (wr_valid),
     .wr_ctx              (wr_ctx),
@@ -377,6 +380,7 @@ module hre
   hre_walker u_walker (
     .core_clk       (core_clk),
     .core_rst       (core_rst),
+    .core_rst_n     (core_rst_n),
     .test_enable    (scan_en),
     .walk_valid     (walk_valid),
     .walk_ctx       (walk_ctx),

@@ -4,6 +4,9 @@ module hre_buffer_bank
 (
   input  logic core_clk,
   input  logic core_rst,
+  // Reset pin, for the checks only: it holds them off for the first two edges, in which the
+  // reset synchronizer still passes its start state
+  input  logic core_rst_n,
   input  logic test_enable,
 
   input  logic [1:0] wr_valid,
@@ -38,17 +41,16 @@ module hre_buffer_bank
   logic [MACROS-1:0] walk_hit;
   logic walk_written;
   logic walk_taken;
-  logic read_valid;
   logic [7:0] read_address;
-  logic [MACROS-1:0] read_select;
+  logic [MACROS-1:0] macro_enable;
+  logic [MACROS-1:0] macro_write;
   logic [MACROS-1:0][255:0] macro_data;
   logic [CHANNELS-1:0][255:0] channel_data;
   logic [255:0] bank_data;
-  logic read_pending;
   logic read_clk;
   logic [255:0] read_data;
-  logic [1:0] merge_pipe;
-  logic [1:0] walk_pipe;
+  logic [BANK_READ_LATENCY-1:0] merge_pipe;
+  logic [BANK_READ_LATENCY-1:0] walk_pipe;
 
   // Map both write lanes and both read requests to macros
   always_comb begin
@@ -75,7 +77,6 @@ module hre_buffer_bank
   assign walk_taken = walk_read_valid && walk_read_ready;
 
   // Select the one read of the cycle
-  assign read_valid = mrd_valid || walk_taken;
   assign read_address = mrd_valid ? bank_address(mrd_ctx, mrd_word) : bank_address(walk_read_ctx, walk_read_word);
 
   always_comb begin
@@ -84,39 +85,68 @@ module hre_buffer_bank
     end
   end
 
+  // Enable a macro only from reset-cleared request bits, and never while the reset is asserted,
+  // so that no macro is enabled before the reset has cleared the requests.
+  assign macro_write = core_rst ? '0 : write_hit;
+  assign macro_enable = core_rst ? '0 : (write_hit | read_hit);
+
   // Instantiate the macros, lane parity by macro parity
   for (genvar m = 0; m < MACROS; m++) begin : macro
     hre_sram_256x256 u_sram (
       .clk  (core_clk),
-      .ce   (write_hit[m] || read_hit[m]),
-      .we   (write_hit[m]),
+      .ce   (macro_enable[m]),
+      .we   (macro_write[m]),
       .addr (write_hit[m] ? lane_address[m % 2] : read_address),
       .wdata(wr_data[m % 2]),
       .rdata(macro_data[m])
     );
   end
 
-  // Register the macro select for the data cycle
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      read_select <= '0;
-      read_pending <= 1'b0;
-    end else begin
-      read_select <= read_hit;
-      read_pending <= read_valid;
-    end
-  end
-
-  // Mux each channel, macros m and m + 2 facing each other
+  // Mux each channel, macros m and m + 2 facing each other, into a register at the channel mouth.
+  // Each channel keeps its own copy of the read select. A channel that was not read loads zero,
+  // once after its last read, so that the bank stage is a plain OR of the channels.
   for (genvar c = 0; c < CHANNELS; c++) begin : channel
     localparam int NEAR = (c / 2) * 4 + c % 2;
     localparam int FAR = NEAR + 2;
 
-    if (FAR >= MACROS) begin : single
-      assign channel_data[c] = {256{read_select[NEAR]}} & macro_data[NEAR];
-    end else begin : pair
-      assign channel_data[c] = ({256{read_select[NEAR]}} & macro_data[NEAR]) | ({256{read_select[FAR]}} & macro_data[FAR]);
+    logic near_select;
+    logic far_select;
+    logic loaded;
+    logic channel_clk;
+    logic [255:0] data;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        near_select <= 1'b0;
+        far_select <= 1'b0;
+        loaded <= 1'b0;
+      end else begin
+        near_select <= read_hit[NEAR];
+        far_select <= (FAR < MACROS) ? read_hit[FAR % MACROS] : 1'b0;
+        loaded <= near_select || far_select;
+      end
     end
+
+    // Also clock the channel during reset, so that the cleared selects load zero. A reset between
+    // a read and its zero load would otherwise leave that word in the OR of every later read.
+    hre_clock_gate u_channel_gate (
+      .clk        (core_clk),
+      .enable     (near_select || far_select || loaded || core_rst),
+      .test_enable(test_enable),
+      .gated_clk  (channel_clk)
+    );
+
+    if (FAR >= MACROS) begin : single
+      always_ff @(posedge channel_clk) begin
+        data <= {256{near_select}} & macro_data[NEAR];
+      end
+    end else begin : pair
+      always_ff @(posedge channel_clk) begin
+        data <= ({256{near_select}} & macro_data[NEAR]) | ({256{far_select}} & macro_data[FAR]);
+      end
+    end
+
+    assign channel_data[c] = data;
   end
 
   // Merge the channels
@@ -130,7 +160,7 @@ module hre_buffer_bank
   // Register the read data only in a data cycle
   hre_clock_gate u_read_gate (
     .clk        (core_clk),
-    .enable     (read_pending),
+    .enable     (merge_pipe[BANK_READ_LATENCY-2] || walk_pipe[BANK_READ_LATENCY-2]),
     .test_enable(test_enable),
     .gated_clk  (read_clk)
   );
@@ -145,21 +175,26 @@ module hre_buffer_bank
       merge_pipe <= '0;
       walk_pipe <= '0;
     end else begin
-      merge_pipe <= {merge_pipe[0], mrd_valid};
-      walk_pipe <= {walk_pipe[0], walk_taken};
+      merge_pipe <= {merge_pipe[BANK_READ_LATENCY-2:0], mrd_valid};
+      walk_pipe <= {walk_pipe[BANK_READ_LATENCY-2:0], walk_taken};
     end
   end
 
   assign mrd_data = read_data;
-  assign mrd_data_valid = merge_pipe[1];
+  assign mrd_data_valid = merge_pipe[BANK_READ_LATENCY-1];
   assign walk_read_data = read_data;
-  assign walk_read_data_valid = walk_pipe[1];
+  assign walk_read_data_valid = walk_pipe[BANK_READ_LATENCY-1];
 
   // Check the write unit's promises
   for (genvar lane = 0; lane < 2; lane++) begin : lane_check
-    assert property (@(posedge core_clk) disable iff (core_rst) wr_valid[lane] |-> lane_macro[lane][0] == lane[0]);
+    assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n) wr_valid[lane] |-> lane_macro[lane][0] == lane[0]);
   end
 
-  assert property (@(posedge core_clk) disable iff (core_rst) mrd_valid |-> !(|(write_hit & merge_hit)));
+  assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n) mrd_valid |-> !(|(write_hit & merge_hit)));
+
+  // Check the pipeline depth that the read path is built for
+  if (BANK_READ_LATENCY != 3) begin : latency_check
+    $error("hre_buffer_bank registers the read in three stages, so BANK_READ_LATENCY must be 3");
+  end
 
 endmodule

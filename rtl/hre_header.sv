@@ -4,6 +4,9 @@ module hre_header
 (
   input  logic core_clk,
   input  logic core_rst,
+  // Reset pin, for the checks only: it holds them off for the first two edges, in which the
+  // reset synchronizer still passes its start state
+  input  logic core_rst_n,
   input  logic scan_en,
 
   input  logic [255:0] rec_tdata,
@@ -48,22 +51,24 @@ module hre_header
 
   localparam int HELD_W = $clog2(PAYLOAD_BEATS + 1);
 
+  logic ready;
   logic accept;
   logic [5:0] port_count;
+  logic [6:0] port_available;
+  logic [5:0] port_limit;
   logic [2:0] ring_clk;
   logic [2:0][255:0] ring_data;
-  logic [2:0][5:0] ring_count;
+  logic [2:0][6:0] ring_available;
+  logic [2:0][5:0] ring_limit;
   logic [2:0] ring_last;
   logic [2:0][CTX_W-1:0] ring_tid;
   logic [2:0] ring_user;
   logic [2:0] write_slot;
   logic [2:0] current_slot;
-  logic [2:0] previous_slot;
   logic [1:0] beats_in;
   logic [1:0] beats_next;
   logic main_valid;
   logic [255:0] main_data;
-  logic [5:0] main_count;
   logic main_last;
   logic [CTX_W-1:0] main_tid;
   logic main_user;
@@ -73,6 +78,9 @@ module hre_header
   logic hold_possible;
 
   logic [16:0] position;
+  logic [16:0] position_next;
+  logic [4:0][5:0] shift_copy;
+  logic [199:0] header_bytes;
   logic packet_first;
   logic [1:0] pass_count;
   logic [511:0] window;
@@ -122,9 +130,18 @@ module hre_header
     end
   end
 
+  // Find the lanes that a header may use in the beat and the lane limit of its payload, ahead of the ring
+  assign port_available = rec_tlast ? 7'(32 + 32'(port_count)) : 7'd64;
+  assign port_limit = rec_tlast ? port_count : 6'd32;
+
   // Keep beats in a ring of three (previous, current, next). Passes move pointers only, so the
   // wide registers load on a taken beat alone.
   assign accept = rec_tvalid && rec_tready;
+
+  // Take no beat at the edge where the reset takes effect, before the ready flop has cleared
+  assign rec_tready = ready && !core_rst;
+
+  assert property (@(posedge core_clk) core_rst |-> !rec_tready);
 
   for (genvar e = 0; e < 3; e++) begin : ring
     hre_clock_gate u_ring_gate (
@@ -135,21 +152,24 @@ module hre_header
     );
 
     logic [255:0] data;
-    logic [5:0] count;
+    logic [6:0] available_lanes;
+    logic [5:0] limit;
     logic last;
     logic [CTX_W-1:0] tid;
     logic user;
 
     always_ff @(posedge ring_clk[e]) begin
       data <= rec_tdata;
-      count <= port_count;
+      available_lanes <= port_available;
+      limit <= port_limit;
       last <= rec_tlast;
       tid <= rec_tid;
       user <= rec_tuser;
     end
 
     assign ring_data[e] = data;
-    assign ring_count[e] = count;
+    assign ring_available[e] = available_lanes;
+    assign ring_limit[e] = limit;
     assign ring_last[e] = last;
     assign ring_tid[e] = tid;
     assign ring_user[e] = user;
@@ -159,20 +179,43 @@ module hre_header
   assign main_valid = beats_in != 2'd0;
 
   always_comb begin
-    main_data = '0;
-    main_count = '0;
+    available = '0;
+    lane_limit = '0;
     main_last = 1'b0;
     main_tid = '0;
     main_user = 1'b0;
-    beat_data = '0;
     for (int e = 0; e < 3; e++) begin
-      main_data = main_data | ({256{current_slot[e]}} & ring_data[e]);
-      main_count = main_count | ({6{current_slot[e]}} & ring_count[e]);
+      available = available | ({7{current_slot[e]}} & ring_available[e]);
+      lane_limit = lane_limit | ({6{current_slot[e]}} & ring_limit[e]);
       main_last = main_last | (current_slot[e] & ring_last[e]);
       main_tid = main_tid | ({CTX_W{current_slot[e]}} & ring_tid[e]);
       main_user = main_user | (current_slot[e] & ring_user[e]);
-      beat_data = beat_data | ({256{previous_slot[e]}} & ring_data[e]);
     end
+  end
+
+  // Select the beat data through a copy of the slot select per 32 bits, because one select
+  // driving 256 bits is too slow for the window that follows. The previous slot is always the
+  // one before the current one in the ring, so the copy selects both.
+  for (genvar g = 0; g < 8; g++) begin : slot_copy
+    logic [2:0] current;
+    logic [2:0] previous;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        current <= 3'b001;
+      end else if (advance) begin
+        current <= {current[1:0], current[2]};
+      end
+    end
+
+    assign previous = {current[0], current[2:1]};
+
+    assign main_data[32*g +: 32] = ({32{current[0]}} & ring_data[0][32*g +: 32])
+                                   | ({32{current[1]}} & ring_data[1][32*g +: 32])
+                                   | ({32{current[2]}} & ring_data[2][32*g +: 32]);
+    assign beat_data[32*g +: 32] = ({32{previous[0]}} & ring_data[0][32*g +: 32])
+                                   | ({32{previous[1]}} & ring_data[1][32*g +: 32])
+                                   | ({32{previous[2]}} & ring_data[2][32*g +: 32]);
   end
 
   // Count beats up to the write unit; take one only with room for it downstream
@@ -183,33 +226,38 @@ module hre_header
     if (core_rst) begin
       write_slot <= 3'b001;
       current_slot <= 3'b001;
-      previous_slot <= 3'b100;
       beats_in <= 2'd0;
       held <= '0;
-      rec_tready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       if (accept) begin
         write_slot <= {write_slot[1:0], write_slot[2]};
       end
       if (advance) begin
         current_slot <= {current_slot[1:0], current_slot[2]};
-        previous_slot <= current_slot;
       end
       beats_in <= beats_next;
       held <= held_next;
-      rec_tready <= (beats_next < 2'd2) && (held_next < HELD_W'(PAYLOAD_BEATS)) && !hold_possible;
+      ready <= (beats_next < 2'd2) && (held_next < HELD_W'(PAYLOAD_BEATS)) && !hold_possible;
     end
   end
 
   // Extract the header from the two-beat window
   assign window = {main_data, beat_data};
+
+  // Shift each five header bytes by their own copy of the position's lane, since one copy would drive
+  // every input of the 25-byte shifter
+  always_comb begin
+    for (int g = 0; g < 5; g++) begin
+      header_bytes[40*g +: 40] = 40'((window >> {shift_copy[g], 3'b000}) >> (40 * g));
+    end
+  end
+
   assign {fragment_length, fragment_offset, message_sequence, message_length, handshake_type, record_length,
-          unused_record_number, record_epoch, unused_version, content_type} = byte_swap(200'(window >> {position[5:0], 3'b000}));
+          unused_record_number, record_epoch, unused_version, content_type} = byte_swap(header_bytes);
   assign handshake = (content_type == 8'd22) && (record_length >= 16'd12);
 
   // Check the header is complete
-  assign available = main_last ? 7'(32 + 32'(main_count)) : 7'd64;
-  assign lane_limit = main_last ? main_count : 6'd32;
   assign in_window = (position < 17'd64);
   assign header_here = in_window && (7'(position) + 7'd13 <= available) && (!handshake || (7'(position) + 7'd25 <= available));
   assign header_cut = main_last && (position < 17'(available)) && !header_here;
@@ -293,19 +341,33 @@ module hre_header
   assign hold_possible = (beats_next != 2'd0) && first_next && state_write_next;
 
   // Step the framing
+  always_comb begin
+    if (!pass) begin
+      position_next = position;
+    end else if (advance && main_last) begin
+      position_next = 17'd32;
+    end else if (advance) begin
+      position_next = (header_here ? next_position : position) - 17'd32;
+    end else begin
+      position_next = next_position;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       position <= 17'd32;
+      shift_copy <= {5{6'd32}};
+    end else begin
+      position <= position_next;
+      shift_copy <= {5{position_next[5:0]}};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
       packet_first <= 1'b1;
       pass_count <= '0;
     end else if (pass) begin
-      if (advance && main_last) begin
-        position <= 17'd32;
-      end else if (advance) begin
-        position <= (header_here ? next_position : position) - 17'd32;
-      end else begin
-        position <= next_position;
-      end
       if (advance) begin
         packet_first <= main_last;
         pass_count <= '0;
@@ -368,7 +430,7 @@ module hre_header
 
   // Check that a fourth record in a beat is a header cut short, which needs no slot: three complete
   // headers end at least 13 lanes apart, so only a last beat holds a fourth, cut inside its header
-  assert property (@(posedge core_clk) disable iff (core_rst) (record_now && (pass_count == 2'd3)) |-> header_cut);
+  assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n) (record_now && (pass_count == 2'd3)) |-> header_cut);
 
   // Hand the beat on after its last pass
   always_ff @(posedge core_clk) begin

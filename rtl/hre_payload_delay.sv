@@ -4,6 +4,9 @@ module hre_payload_delay
 (
   input  logic core_clk,
   input  logic core_rst,
+  // Reset pin, for the checks only: it holds them off for the first two edges, in which the
+  // reset synchronizer still passes its start state
+  input  logic core_rst_n,
   input  logic scan_en,
 
   input  logic beat_valid,
@@ -32,7 +35,7 @@ module hre_payload_delay
   input  logic seg_ready,
   output logic seg_pending,
   output logic [255:0] seg_data,
-  output logic [4:0] seg_rotation,
+  output logic [7:0][4:0] seg_shift,
   output logic [CTX_W-1:0] seg_ctx,
   output logic [WORD_W-1:0] seg_word,
   output logic [31:0] seg_low_mask,
@@ -50,7 +53,8 @@ module hre_payload_delay
   localparam int BEAT_W = $clog2(BEATS);
   localparam int DECISIONS = 3 * PAYLOAD_BEATS;
   localparam int DECISION_W = $clog2(DECISIONS);
-  localparam int DECISION_BITS = 1 + CTX_W + 11 + 12 + 1 + 1 + 1 + 12;
+  localparam int DECISION_BITS = 1 + CTX_W + 1 + 1 + 1 + 12;
+  localparam int BOUNDS_BITS = 11 + 12;
 
   // Beats
   logic [BEATS-1:0][255:0] entry_data;
@@ -64,6 +68,8 @@ module hre_payload_delay
   logic [BEATS-1:0][2:0] entry_cut;
   logic [BEATS-1:0] entry_clk;
   logic [BEATS-1:0] beat_head;
+  logic [BEATS-1:0] start_head;
+  logic [BEATS-1:0] stop_head;
   logic [BEATS-1:0] beat_tail;
   logic [BEAT_W:0] beat_count;
   logic [255:0] head_data;
@@ -79,7 +85,10 @@ module hre_payload_delay
   // Decisions
   logic [DECISIONS-1:0][DECISION_BITS-1:0] decision_fifo;
   logic [DECISION_BITS-1:0] decision_head_word;
+  logic [DECISIONS-1:0][BOUNDS_BITS-1:0] bounds_fifo;
+  logic [BOUNDS_BITS-1:0] bounds_head_word;
   logic [DECISIONS-1:0] decision_head;
+  logic [DECISIONS-1:0] bounds_decision_head;
   logic [DECISIONS-1:0] decision_tail;
   logic [DECISION_W:0] decision_count;
   logic decision_ready;
@@ -119,7 +128,7 @@ module hre_payload_delay
   logic step;
   logic output_free;
   logic output_clk;
-  logic [4:0] next_rotation;
+  logic [4:0] next_shift;
   logic [6:0] next_word;
   logic [5:0] lane_count;
   logic [6:0] span_end;
@@ -186,15 +195,16 @@ module hre_payload_delay
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < DECISIONS; e++) begin
       if (decision_valid && decision_tail[e]) begin
-        decision_fifo[e] <= {decision_store, decision_ctx, decision_offset, decision_end, decision_left_held,
-                             decision_right_held, decision_complete, decision_msg_len};
+        decision_fifo[e] <= {decision_store, decision_ctx, decision_left_held, decision_right_held, decision_complete,
+                             decision_msg_len};
+        bounds_fifo[e] <= {decision_offset, decision_end};
       end
     end
   end
 
-  // Select the head beat and the head decision, pointers one-hot
+  // Select the head beat and the head decision, pointers one-hot. The fragment bounds, which start
+  // the segment arithmetic, are held apart and selected through their own copy of the pointer.
   always_comb begin
-    head_data = '0;
     head_tail_end = '0;
     head_tail_last = 1'b0;
     head_tail_cut = 1'b0;
@@ -204,13 +214,12 @@ module hre_payload_delay
     head_last = '0;
     head_cut = '0;
     for (int e = 0; e < BEATS; e++) begin
-      head_data = head_data | ({256{beat_head[e]}} & entry_data[e]);
       head_tail_end = head_tail_end | ({6{beat_head[e]}} & entry_tail_end[e]);
       head_tail_last = head_tail_last | (beat_head[e] & entry_tail_last[e]);
       head_tail_cut = head_tail_cut | (beat_head[e] & entry_tail_cut[e]);
       head_records = head_records | ({3{beat_head[e]}} & entry_records[e]);
-      head_start = head_start | ({18{beat_head[e]}} & entry_start[e]);
-      head_end = head_end | ({18{beat_head[e]}} & entry_end[e]);
+      head_start = head_start | ({18{start_head[e]}} & entry_start[e]);
+      head_end = head_end | ({18{stop_head[e]}} & entry_end[e]);
       head_last = head_last | ({3{beat_head[e]}} & entry_last[e]);
       head_cut = head_cut | ({3{beat_head[e]}} & entry_cut[e]);
     end
@@ -218,9 +227,36 @@ module hre_payload_delay
     for (int e = 0; e < DECISIONS; e++) begin
       decision_head_word = decision_head_word | ({DECISION_BITS{decision_head[e]}} & decision_fifo[e]);
     end
+    bounds_head_word = '0;
+    for (int e = 0; e < DECISIONS; e++) begin
+      bounds_head_word = bounds_head_word | ({BOUNDS_BITS{bounds_decision_head[e]}} & bounds_fifo[e]);
+    end
   end
 
-  assign {head_store, head_ctx, head_offset, head_clip, head_left, head_right, head_complete, head_msg_len} = decision_head_word;
+  // Select the head beat's data through a copy of the head pointer per 32 bits, and its record
+  // starts and ends through two more, so that the segment masks do not wait for a pointer driving
+  // 256 bits
+  for (genvar g = 0; g < 8; g++) begin : head_copy
+    logic [BEATS-1:0] head;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        head <= BEATS'(1);
+      end else if (step && final_slot) begin
+        head <= {head[BEATS-2:0], head[BEATS-1]};
+      end
+    end
+
+    always_comb begin
+      head_data[32*g +: 32] = '0;
+      for (int e = 0; e < BEATS; e++) begin
+        head_data[32*g +: 32] = head_data[32*g +: 32] | ({32{head[e]}} & entry_data[e][32*g +: 32]);
+      end
+    end
+  end
+
+  assign {head_store, head_ctx, head_left, head_right, head_complete, head_msg_len} = decision_head_word;
+  assign {head_offset, head_clip} = bounds_head_word;
 
   // Walk the head beat, one slot a cycle: the ongoing record's tail, then each new record
   assign head_valid = beat_count != '0;
@@ -308,7 +344,7 @@ module hre_payload_delay
   end
 
   // Place the segment in its word and the next
-  assign next_rotation = next_offset[4:0] - next_start[4:0];
+  assign next_shift = next_start[4:0] - next_offset[4:0];
   assign next_word = next_offset[11:5];
   assign lane_count = next_stop - next_start;
   assign span_end = 7'(next_offset[4:0]) + 7'(lane_count);
@@ -351,7 +387,7 @@ module hre_payload_delay
 
   always_ff @(posedge output_clk) begin
     seg_data <= head_data;
-    seg_rotation <= next_rotation;
+    seg_shift <= {8{next_shift}};
     seg_ctx <= next_ctx;
     seg_word <= WORD_W'(next_word);
     seg_low_mask <= next_low_mask;
@@ -395,15 +431,20 @@ module hre_payload_delay
     if (core_rst) begin
       slot <= '0;
       beat_head <= BEATS'(1);
+      start_head <= BEATS'(1);
+      stop_head <= BEATS'(1);
       beat_tail <= BEATS'(1);
       beat_count <= '0;
       decision_head <= DECISIONS'(1);
+      bounds_decision_head <= DECISIONS'(1);
       decision_tail <= DECISIONS'(1);
       decision_count <= '0;
     end else begin
       if (step && final_slot) begin
         slot <= '0;
         beat_head <= {beat_head[BEATS-2:0], beat_head[BEATS-1]};
+        start_head <= {start_head[BEATS-2:0], start_head[BEATS-1]};
+        stop_head <= {stop_head[BEATS-2:0], stop_head[BEATS-1]};
       end else if (step) begin
         slot <= at_tail ? 3'd1 : 3'(record_index) + 3'd2;
       end
@@ -413,6 +454,7 @@ module hre_payload_delay
       beat_count <= beat_count + (BEAT_W+1)'(beat_valid) - (BEAT_W+1)'(step && final_slot);
       if (decision_pop) begin
         decision_head <= {decision_head[DECISIONS-2:0], decision_head[DECISIONS-1]};
+        bounds_decision_head <= {bounds_decision_head[DECISIONS-2:0], bounds_decision_head[DECISIONS-1]};
       end
       if (decision_valid) begin
         decision_tail <= {decision_tail[DECISIONS-2:0], decision_tail[DECISIONS-1]};
@@ -422,7 +464,7 @@ module hre_payload_delay
   end
 
   // Check the credit keeps both queues from overflowing
-  assert property (@(posedge core_clk) disable iff (core_rst) beat_valid |-> beat_count < (BEAT_W+1)'(BEATS) || (step && final_slot));
-  assert property (@(posedge core_clk) disable iff (core_rst) decision_valid |-> decision_count < (DECISION_W+1)'(DECISIONS) || decision_pop);
+  assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n) beat_valid |-> beat_count < (BEAT_W+1)'(BEATS) || (step && final_slot));
+  assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n) decision_valid |-> decision_count < (DECISION_W+1)'(DECISIONS) || decision_pop);
 
 endmodule

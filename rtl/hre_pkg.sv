@@ -12,8 +12,8 @@ package hre_pkg;
   localparam int WORD_W = 6;
   localparam int WORDS = 64;
 
-  // Buffer bank read latency, request cycle to data cycle
-  localparam int BANK_READ_LATENCY = 2;
+  // Buffer bank read latency, request cycle to data cycle: macro, channel register, bank register
+  localparam int BANK_READ_LATENCY = 3;
 
   // Beats held between the input slice and the write unit
   localparam int PAYLOAD_BEATS = 7;

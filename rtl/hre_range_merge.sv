@@ -52,9 +52,13 @@ module hre_range_merge
   localparam logic [1:0] PHASE_ASSEMBLING = 2'd1;
   localparam logic [1:0] PHASE_BUSY = 2'd2;
 
-  // Context phases
+  // Context phases, with each record's update applied one cycle later
   logic [CONTEXTS-1:0][1:0] phase;
+  logic update_valid;
+  logic [CTX_W-1:0] update_ctx;
+  logic [1:0] update_phase;
   logic [1:0] first_phase;
+  logic [1:0] header_phase;
   logic need_read;
   logic read_issue;
   logic read_pending;
@@ -88,6 +92,7 @@ module hre_range_merge
   logic [15:0] source_epoch;
   logic [15:0] source_sequence;
   logic [11:0] source_length;
+  logic [RANGES-1:0][11:0] source_length_copy;
   logic [RANGES-1:0] source_valid;
   logic [RANGES-1:0][10:0] source_start;
   logic [RANGES-1:0][11:0] source_stop;
@@ -108,7 +113,12 @@ module hre_range_merge
   logic [11:0] m1_msg_len;
   logic [10:0] m1_offset;
   logic [11:0] m1_end;
+  logic [RANGES-1:0][10:0] m1_offset_copy;
+  logic [RANGES-1:0][11:0] m1_end_copy;
   logic m1_whole;
+  logic [1:0] m1_phase;
+  logic m1_forward;
+  logic m1_released;
 
   // M2
   logic in_range;
@@ -158,17 +168,24 @@ module hre_range_merge
   logic [RANGES-1:0] held_left;
   logic [RANGES-1:0] held_right;
 
-  // Look up the phases of the first record in P and of the record in M2
+  // Look up the phases of the first record in P and of the record entering M1, taking the
+  // update that is still waiting to be applied
   always_comb begin
     first_phase = PHASE_IDLE;
-    phase_now = PHASE_IDLE;
+    header_phase = PHASE_IDLE;
     for (int c = 0; c < CONTEXTS; c++) begin
       if (first_ctx == CTX_W'(c)) begin
         first_phase = phase[c];
       end
-      if (m1_ctx == CTX_W'(c)) begin
-        phase_now = phase[c];
+      if (hdr_ctx == CTX_W'(c)) begin
+        header_phase = phase[c];
       end
+    end
+    if (update_valid && (update_ctx == first_ctx)) begin
+      first_phase = update_phase;
+    end
+    if (update_valid && (update_ctx == hdr_ctx)) begin
+      header_phase = update_phase;
     end
   end
 
@@ -252,11 +269,25 @@ module hre_range_merge
       m1_offset <= hdr_offset[10:0];
       m1_end <= fragment_end[11:0];
       m1_whole <= (hdr_offset == 24'd0) && (hdr_frag_len == hdr_msg_len);
+      m1_phase <= header_phase;
+      m1_forward <= (m1_valid || cut_drop) && (m1_ctx == hdr_ctx);
+      m1_released <= release_valid && (release_ctx == hdr_ctx);
+    end
+  end
+
+  // Copy the fragment bounds once per held range, so that the range compares of M2 start without fan-out
+  always_ff @(posedge core_clk) begin
+    if (hdr_valid || hdr_tail_cut) begin
+      for (int i = 0; i < RANGES; i++) begin
+        m1_offset_copy[i] <= hdr_offset[10:0];
+        m1_end_copy[i] <= fragment_end[11:0];
+      end
     end
   end
 
   // M1: load the state for M2. Take M2's result while the context stays, else the kept state when it
   // is of this context, else the macro data; these cover every write the macro read cannot see.
+  // The recorded length is loaded once more for each held range, which compares with it.
   assign chain = m1_valid && (m1_ctx == hdr_ctx);
   assign from_state = state_held && (state_ctx == hdr_ctx);
   assign load_source = (hdr_valid && hdr_first) ? (chain || from_state || read_pending) : m1_valid;
@@ -273,6 +304,7 @@ module hre_range_merge
       source_epoch <= result_epoch;
       source_sequence <= result_sequence;
       source_length <= result_length;
+      source_length_copy <= {RANGES{result_length}};
       source_valid <= result_valid;
       source_start <= result_start;
       source_stop <= result_stop;
@@ -280,6 +312,7 @@ module hre_range_merge
       source_epoch <= state_epoch;
       source_sequence <= state_sequence;
       source_length <= state_length;
+      source_length_copy <= {RANGES{state_length}};
       source_valid <= state_valid;
       source_start <= state_start;
       source_stop <= state_stop;
@@ -287,6 +320,7 @@ module hre_range_merge
       source_epoch <= key_rdata[15:0];
       source_sequence <= sequence_rdata[15:0];
       source_length <= key_rdata[27:16];
+      source_length_copy <= {RANGES{key_rdata[27:16]}};
       for (int i = 0; i < RANGES; i++) begin
         source_valid[i] <= range_rdata[24*i + 23];
         source_start[i] <= range_rdata[24*i + 12 +: 11];
@@ -295,8 +329,21 @@ module hre_range_merge
     end
   end
 
-  // M2: apply an open to the phase
+  // M2: take a release of this context in the previous cycle, which wins, else the previous record's
+  // change from its update register, else the phase looked up on entry, then apply an open. The
+  // release comes from the far side of the block, so it is compared and registered on its own.
   assign in_range = 32'(m1_ctx) < CONTEXTS;
+
+  always_comb begin
+    if (m1_released) begin
+      phase_now = PHASE_IDLE;
+    end else if (m1_forward) begin
+      phase_now = update_phase;
+    end else begin
+      phase_now = m1_phase;
+    end
+  end
+
   assign phase_entry = (m1_first && m1_open && (phase_now != PHASE_BUSY)) ? PHASE_IDLE : phase_now;
 
   // M2: clip to the recorded length
@@ -307,11 +354,12 @@ module hre_range_merge
   // x <= min(a, b) is x <= a and x <= b, and a held range never ends past the recorded length.
   always_comb begin
     for (int i = 0; i < RANGES; i++) begin
-      touch[i] = source_valid[i] && (12'(source_start[i]) <= m1_end) && (12'(source_start[i]) <= source_length)
-                 && (source_stop[i] >= 12'(m1_offset));
-      contain[i] = source_valid[i] && (source_start[i] <= m1_offset) && ((source_stop[i] >= m1_end) || (source_stop[i] >= source_length));
-      extend_left[i] = touch[i] && (source_start[i] < m1_offset);
-      extend_right[i] = touch[i] && (source_stop[i] > m1_end);
+      touch[i] = source_valid[i] && (12'(source_start[i]) <= m1_end_copy[i]) && (12'(source_start[i]) <= source_length_copy[i])
+                 && (source_stop[i] >= 12'(m1_offset_copy[i]));
+      contain[i] = source_valid[i] && (source_start[i] <= m1_offset_copy[i])
+                   && ((source_stop[i] >= m1_end_copy[i]) || (source_stop[i] >= source_length_copy[i]));
+      extend_left[i] = touch[i] && (source_start[i] < m1_offset_copy[i]);
+      extend_right[i] = touch[i] && (source_stop[i] > m1_end_copy[i]);
     end
   end
 
@@ -393,24 +441,37 @@ module hre_range_merge
   assign cut_counted = in_range && ((m1_valid && m1_cut && store)
                        || (m1_token && ((last_code == VRD_ACCEPT) || (last_code == VRD_RESTART) || (last_code == VRD_COMPLETE))));
 
-  // Update the phases: the record's, a cut's drop, a release
+  // Update the phases: a release at once, the record's change or a cut's drop in the next cycle.
+  // Registering the change keeps the late verdict off the 64 contexts' phase bits. A release of
+  // the record's context in the same cycle cancels the change, since the release comes later.
   assign cut_drop = m1_token && ((last_code == VRD_ACCEPT) || (last_code == VRD_RESTART));
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      phase <= '0;
+      update_valid <= 1'b0;
       cut_event <= 1'b0;
+    end else begin
+      update_valid <= (m1_valid || cut_drop) && !(release_valid && (release_ctx == m1_ctx));
+      cut_event <= cut_counted;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    update_ctx <= m1_ctx;
+    update_phase <= m1_valid ? phase_next : PHASE_IDLE;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      phase <= '0;
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
         if (release_valid && (release_ctx == CTX_W'(c))) begin
           phase[c] <= PHASE_IDLE;
-        end else if (m1_valid && (m1_ctx == CTX_W'(c))) begin
-          phase[c] <= phase_next;
-        end else if (cut_drop && (m1_ctx == CTX_W'(c))) begin
-          phase[c] <= PHASE_IDLE;
+        end else if (update_valid && (update_ctx == CTX_W'(c))) begin
+          phase[c] <= update_phase;
         end
       end
-      cut_event <= cut_counted;
     end
   end
 

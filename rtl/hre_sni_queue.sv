@@ -38,6 +38,8 @@ module hre_sni_queue
   logic [7:0] write_pointer;
   logic [7:0] read_pointer;
   logic [8:0] held;
+  logic [8:0] held_up;
+  logic [8:0] held_down;
   logic read_want;
   logic read_turn;
   logic write_grant;
@@ -92,6 +94,10 @@ module hre_sni_queue
   logic [1:0] beat_status;
   logic data_clk;
 
+  // Count the held words from flops, so that the late grants only choose the result
+  assign held_up = held + 9'd1;
+  assign held_down = held - 9'd1;
+
   // Share the single port between name writes and prefetch reads, taking turns
   assign read_want = held != '0 && 3'(staged_count) + 3'(read_returning) < 3'(STAGED);
   assign name_ready = held != 9'(WORDS_HELD) && !(read_want && read_turn);
@@ -121,7 +127,11 @@ module hre_sni_queue
       if (read_grant) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      held <= held + 9'(write_grant) - 9'(read_grant);
+      if (write_grant) begin
+        held <= held_up;
+      end else if (read_grant) begin
+        held <= held_down;
+      end
       if (write_grant && read_want) begin
         read_turn <= 1'b1;
       end else if (read_grant) begin

@@ -4,6 +4,9 @@ module hre_walker
 (
   input  logic core_clk,
   input  logic core_rst,
+  // Reset pin, for the checks only: it holds them off for the first two edges, in which the
+  // reset synchronizer still passes its start state
+  input  logic core_rst_n,
   input  logic test_enable,
 
   input  logic walk_valid,
@@ -84,8 +87,8 @@ module hre_walker
   logic window_valid_high;
   logic [255:0] window_low;
   logic [255:0] window_high;
-  logic [1:0] flight_valid;
-  logic [1:0][WORD_W-1:0] flight_word;
+  logic [BANK_READ_LATENCY-1:0] flight_valid;
+  logic [BANK_READ_LATENCY-1:0][WORD_W-1:0] flight_word;
 
   // Step decode
   logic [LEN_W-1:0] message_left;
@@ -209,7 +212,7 @@ module hre_walker
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (core_rst) walk_valid |-> queue_count != (QUEUE_W + 1)'(QUEUE));
+  assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n) walk_valid |-> queue_count != (QUEUE_W + 1)'(QUEUE));
 
   // Find the size and bound of the field at the position
   assign message_left = job_len - position;
@@ -282,8 +285,14 @@ module hre_walker
   // Choose the read of the next cycle from the window as it will be then, the low word first
   assign high_word = next_base + 1'b1;
   assign high_in_message = next_base != last_word;
-  assign low_pending = (flight_valid[0] && flight_word[0] == next_base) || (read_valid && read_word == next_base);
-  assign high_pending = (flight_valid[0] && flight_word[0] == high_word) || (read_valid && read_word == high_word);
+  always_comb begin
+    low_pending = read_valid && read_word == next_base;
+    high_pending = read_valid && read_word == high_word;
+    for (int k = 0; k < BANK_READ_LATENCY - 1; k++) begin
+      low_pending = low_pending || (flight_valid[k] && flight_word[k] == next_base);
+      high_pending = high_pending || (flight_valid[k] && flight_word[k] == high_word);
+    end
+  end
   assign want_low = !low_valid_next && !low_pending;
   assign want_high = !high_valid_next && !high_pending && high_in_message;
   assign reading = phase == FETCH || phase == EXEC || phase == COPY;
@@ -309,23 +318,23 @@ module hre_walker
 
   assign read_ctx = job_ctx;
 
-  assert property (@(posedge core_clk) disable iff (core_rst) read_valid |-> read_word <= last_word);
+  assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n) read_valid |-> read_word <= last_word);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       flight_valid <= '0;
     end else begin
-      flight_valid <= {flight_valid[0], read_taken};
+      flight_valid <= {flight_valid[BANK_READ_LATENCY-2:0], read_taken};
     end
   end
 
   always_ff @(posedge core_clk) begin
-    flight_word <= {flight_word[0], read_word};
+    flight_word <= {flight_word[BANK_READ_LATENCY-2:0], read_word};
   end
 
   // Place arriving words by the window base, which holds still in that cycle
-  assign arriving = read_data_valid && flight_valid[1];
-  assign arrive_word = flight_word[1];
+  assign arriving = read_data_valid && flight_valid[BANK_READ_LATENCY-1];
+  assign arrive_word = flight_word[BANK_READ_LATENCY-1];
   assign arrive_low = arriving && arrive_word == window_base;
   assign arrive_high = arriving && arrive_word == window_base + 1'b1;
   assign load_low = arrive_low || (shift && window_valid_high);

@@ -10,7 +10,7 @@ module hre_write
   output logic seg_ready,
   input  logic seg_pending,
   input  logic [255:0] seg_data,
-  input  logic [4:0] seg_rotation,
+  input  logic [7:0][4:0] seg_shift,
   input  logic [CTX_W-1:0] seg_ctx,
   input  logic [WORD_W-1:0] seg_word,
   input  logic [31:0] seg_low_mask,
@@ -109,7 +109,7 @@ module hre_write
   logic [1:0][WORD_W-1:0] write_word;
   logic [1:0][255:0] write_data;
   logic [1:0] write_clk;
-  logic [2:0][QUEUE-1:0] read_pipe;
+  logic [BANK_READ_LATENCY:0][QUEUE-1:0] read_pipe;
 
   // Walk request
   logic walk_pending;
@@ -118,9 +118,15 @@ module hre_write
   logic walk_pending_cut;
   logic walk_blocked;
 
-  // Rotate bytes to their word offsets
+  // Rotate bytes to their word offsets, each 32 bits by their own copy of the shift
   assign take = seg_valid && seg_ready;
-  assign rotated = 256'({seg_data, seg_data} >> {5'd0 - seg_rotation, 3'b000});
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      rotated[32*g +: 32] = 32'(({seg_data, seg_data} >> {seg_shift[g], 3'b000}) >> (32 * g));
+    end
+  end
+
   assign low_any = seg_low_mask != '0;
   assign high_any = seg_high_mask != '0;
 
@@ -241,7 +247,7 @@ module hre_write
   // Take the merge read data
   always_comb begin
     for (int e = 0; e < QUEUE; e++) begin
-      returned[e] = mrd_data_valid && read_pipe[2][e];
+      returned[e] = mrd_data_valid && read_pipe[BANK_READ_LATENCY][e];
       queue_enable[e] = allocate[0][e] || allocate[1][e] || coalesce[e][0] || coalesce[e][1] || returned[e];
     end
   end
@@ -321,7 +327,7 @@ module hre_write
           end
         end
       end
-      read_pipe <= {read_pipe[1:0], read_pick};
+      read_pipe <= {read_pipe[BANK_READ_LATENCY-1:0], read_pick};
     end
   end
 
