@@ -50,6 +50,7 @@
     "files": [
       "tb/hre_ref_model.sv",
       "tb/hre_traffic.sv",
+      "tb/hre_bench.sv",
       "tb/hre_tb.sv"
     ],
     "inc": [],
@@ -60,11 +61,13 @@
       "+test=workload",
       "+test=short",
       "+test=cut",
-      "+test=release",
+      "+test=busy",
       "+test=resets",
       "+test=limits",
       "+test=walker",
-      "+test=registers"
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,8 +50,11 @@ While the control domain is in reset, ``csr_awready``, ``csr_wready`` and
 ``csr_arready`` are low and ``csr_bvalid`` and ``csr_rvalid`` are low. A
 transfer that was in progress is dropped without a response. The core keeps
 running with the reset values of the limits. A counter clear that was written
-before the reset started has already taken effect. The ready outputs rise no
-later than the fourth ``ctl_clk`` edge after ``ctl_rst_n`` rises.
+before the reset started has already taken effect. The slave's readies are
+low while it is idle and rise one ``ctl_clk`` cycle after it sees a valid
+request. It sees requests from the third ``ctl_clk`` edge after ``ctl_rst_n``
+rises, so a request offered in the first cycle after the reset ends is held
+by the master and taken no later than the fourth edge.
 
 Ports
 -----

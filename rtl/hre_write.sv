@@ -40,7 +40,11 @@ module hre_write
   output logic walk_cut
 );
 
-  localparam int QUEUE = 4;
+  // Size the queue for fragments that need two merge reads. Such an entry is held for
+  // 3 + BANK_READ_LATENCY cycles (push, read pick, request, read, write), so one fragment every two
+  // cycles keeps that many busy, and a segment is taken only with two more free.
+  localparam int QUEUE = BANK_READ_LATENCY + 5;
+  localparam int FREE_W = $clog2(QUEUE + 1);
   localparam int MACRO_W = $clog2(MACROS);
 
   // Segment placement
@@ -92,7 +96,7 @@ module hre_write
   logic [1:0] coalesced;
   logic [1:0][QUEUE-1:0] allocate;
   logic [QUEUE-1:0] returned;
-  logic [2:0] free_count;
+  logic [FREE_W-1:0] free_count;
 
   // Bank requests
   logic [QUEUE-1:0] read_candidate;
@@ -148,7 +152,7 @@ module hre_write
     if (open_load) begin
       flush_open = open_valid && !open_match;
     end else begin
-      flush_open = open_valid && open_ended && (open_final || !seg_pending) && (free_count != 3'd0);
+      flush_open = open_valid && open_ended && (open_final || !seg_pending) && (free_count != '0);
     end
   end
 
@@ -423,11 +427,11 @@ module hre_write
   always_comb begin
     free_count = '0;
     for (int e = 0; e < QUEUE; e++) begin
-      free_count = free_count + 3'(!queue_valid[e]);
+      free_count = free_count + FREE_W'(!queue_valid[e]);
     end
   end
 
-  assign seg_ready = (free_count >= 3'd2) && !walk_pending;
+  assign seg_ready = (free_count >= FREE_W'(2)) && !walk_pending;
 
   // Request the walk after the completing record's last word write
   always_comb begin
