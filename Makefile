@@ -129,7 +129,7 @@ early: $(PLACED_DEF)
 
 # Sign-off groups of CI, then the flow through global placement
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
 	$(MAKE) ci-flow
 
 ci-flow: synth place equiv early check-floorplan

@@ -27,3 +27,12 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - 178 (estimate)
      - not run
      - 7,831
+   * - `002-rtl-timing <002-rtl-timing.rst>`_
+     - 4786387
+     - placement
+     - -33.0 (functional -4.8)
+     - -1.07
+     - not run
+     - 1,968 tracks (estimate)
+     - not run
+     - not read
