@@ -31,7 +31,7 @@ SDC_FILE := constraints/hre_func.sdc
 SDC_SHIFT_FILE := constraints/hre_shift.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 
-# Threshold voltages in use; SLVT is kept out for the leakage budget
+# Threshold voltages of the logic; the clock tree alone adds SLVT buffers
 VTS := LVT RVT
 VT_TAG_LVT := L
 VT_TAG_RVT := R

@@ -23,6 +23,19 @@ proc load_stage {name} {
   read_db $::env(RESULTS_DIR)/$name.odb
 }
 
+# Load the database of an earlier step with the slow and fast corners
+# The macros have a typical view only, so both corners read the same one.
+proc load_stage_corners {name} {
+  define_corners slow fast
+  foreach corner {slow fast} files [list $::env(LIBS_SS) $::env(LIBS_FF)] \
+    clock_files [list $::env(CLOCK_LIBS_SS) $::env(CLOCK_LIBS_FF)] {
+    foreach file [concat $files $clock_files $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $::env(RESULTS_DIR)/$name.odb
+}
+
 # Write the database and a DEF of a step
 proc save_stage {name} {
   write_db $::env(RESULTS_DIR)/$name.odb
@@ -30,25 +43,36 @@ proc save_stage {name} {
   puts "saved $name"
 }
 
-# Read the functional constraints, and stop on any line that matches nothing
-proc read_constraints {} {
+# Read a mode's constraints, and stop on any line that matches nothing
+proc read_constraints {{mode func}} {
+  set file [expr {$mode eq "shift" ? $::env(SDC_SHIFT_FILE) : $::env(SDC_FILE)}]
   utl::teeStringBegin
-  read_sdc $::env(SDC_FILE)
+  read_sdc $file
   set log [utl::teeStringEnd]
-  set faults [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $log]
+  # The fast Liberty lacks a few XOR arcs of the slow one (STA-1122), which the timer
+  # reports when it first links the corners; that is no fault of the constraints.
+  set faults [regexp -all -inline -line {^\[WARNING STA-(?!1122\])\d+\].*$} $log]
   if {[llength $faults]} {
-    error "constraints: [llength $faults] lines of $::env(SDC_FILE) match nothing or do nothing"
+    puts [join $faults "\n"]
+    error "constraints: [llength $faults] lines of $file match nothing or do nothing"
   }
 
-  # Free the scan enable, so that repair buffers its net and shift paths get hold repair.
-  # The sign-off modes hold it by case analysis.
-  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  # Free the scan enable in the functional mode, so that repair buffers its net and shift
+  # paths get hold repair. The sign-off modes hold it by case analysis.
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  }
 
   # Wire values, with M8 and M9 from the extraction rules since the platform leaves them out
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
   set_dont_use $::env(DONT_USE_CELLS)
+
+  # Keep the clock tree's own flavour out of repair once the tree stands
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_dont_use $::env(CLOCK_ONLY_CELLS)
+  }
 }
 
 # Stop on a macro that is unplaced, off the grid, outside the core or overlapping another
@@ -152,4 +176,127 @@ proc check_constraints {} {
     error "constraints: clock faults (check_setup)"
   }
   puts "constraints: every endpoint is constrained"
+}
+
+# Report a stage's functional timing: paths, and worst and total slack by clock
+# The scan enable goes back to its functional value, which repair had freed.
+# With corners, each gets its own reports, named by the corner.
+proc report_stage_timing {stage {corners {}} {mode func}} {
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  }
+  set reports $::env(RESULTS_DIR)/reports
+  file mkdir $reports
+  if {$corners eq ""} {
+    set corners [list {}]
+  }
+  foreach corner $corners {
+    set select {}
+    set tag $stage
+    if {$corner ne ""} {
+      set select [list -corner $corner]
+      set tag ${stage}_$corner
+    }
+    report_checks {*}$select -path_delay max -group_path_count 3 -format full_clock_expanded > $reports/${tag}_setup.txt
+    report_checks {*}$select -path_delay min -group_path_count 3 -format full_clock_expanded > $reports/${tag}_hold.txt
+    report_check_types {*}$select -max_slew -max_capacitance -violators > $reports/${tag}_electrical.txt
+    set stream [open $reports/${tag}_electrical.txt]
+    set violations [regexp -all {\(VIOLATED\)} [read $stream]]
+    close $stream
+    puts "electrical: $stage $corner $violations slew and capacitance violations"
+    foreach clock {core_clk ctl_clk} {
+      foreach check {max min} name {setup hold} prefix {"" hold_} {
+        set file $reports/${tag}_${prefix}endpoints_$clock.txt
+        report_checks {*}$select -path_group $clock -path_delay $check -group_path_count 100000 \
+          -endpoint_path_count 1 -format end > $file
+        lassign [sum_endpoints $file] worst total failing
+        puts [format "timing: %s %s %s %s worst slack %s ps, tns %.1f ps, %d failing endpoints" \
+          $stage $corner $name $clock $worst $total $failing]
+      }
+    }
+  }
+  report_design_area
+}
+
+# Worst slack, total negative slack and failing count of an endpoint report
+proc sum_endpoints {file} {
+  set worst INF
+  set total 0.0
+  set failing 0
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} continue
+    if {$worst eq "INF" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  close $stream
+  return [list $worst $total $failing]
+}
+
+# Collect the clock pins of registers and macros, with the clock of each
+proc clock_sinks {} {
+  set sinks {}
+  foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */$::env(MACRO_CLOCK_PIN)]] {
+    foreach clock [get_property $pin clocks] {
+      lappend sinks [list [get_property $clock name] $pin]
+    }
+  }
+  return [lsort -unique -index 1 $sinks]
+}
+
+# Insertion delay and skew of each clock, macro clock pins included
+# Insertion is the latest late arrival at a sink and skew the spread of late arrivals, over
+# the corners that the session has loaded. Returns a list of clock, sinks, insertion and skew.
+proc clock_tree_figures {} {
+  set arrivals [dict create]
+  foreach sink [clock_sinks] {
+    lassign $sink clock pin
+    dict lappend arrivals $clock [get_property $pin arrival_max_rise]
+  }
+  set figures {}
+  foreach clock [lsort [dict keys $arrivals]] {
+    set values [lsort -real [dict get $arrivals $clock]]
+    set first [lindex $values 0]
+    set last [lindex $values end]
+    lappend figures [list $clock [llength $values] $last [expr {$last - $first}]]
+  }
+  return $figures
+}
+
+# Print the clock figures of a stage, and the tool's latency report of each corner
+proc report_clock_tree {stage {corners {slow fast}}} {
+  foreach entry [clock_tree_figures] {
+    lassign $entry clock count insertion skew
+    puts [format "clocks: %s %s %d sinks, insertion %.1f ps, skew %.1f ps" $stage $clock $count $insertion $skew]
+  }
+  foreach corner $corners {
+    report_clock_latency -corner $corner
+  }
+}
+
+# Count the markers of a report of the router's checker
+proc count_markers {file} {
+  set count 0
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $stream
+  return $count
+}
+
+# Set the routing layers, and the share of each layer's tracks kept back for detailed routing
+# M5 to M7 carry no cell pins, so they keep back less than the platform's 25%.
+proc set_route_layers {} {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  foreach {layer adjustment} $::env(GROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }

@@ -137,7 +137,8 @@ set state_master [[lindex $states 0] getMaster]
 set state_height [expr {double([$state_master getHeight]) / $dbu}]
 set state_x [expr {$merge_llx + $::env(MERGE_WIDTH)}]
 place_at [lindex $states 0] $state_x $band_middle R0
-place_at [lindex $states 1] $state_x [expr {$band_middle - $state_height - 0.048}] R0
+# Keep the two macros a row apart, since their M4 edges would break the spacing rule
+place_at [lindex $states 1] $state_x [expr {$band_middle - $state_height - $::env(STATE_MACRO_GAP)}] R0
 set merge_urx [expr {$state_x + double([$state_master getWidth]) / $dbu}]
 
 # SNI queue macro near the east edge, facing the output slice

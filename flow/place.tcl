@@ -5,8 +5,76 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage scan
 read_constraints
 
-# Route on M2 to M7, with the platform's margin for detailed routing
-source $::env(PLATFORM_DIR)/fastroute.tcl
+# Route on M2 to M7, keeping tracks back for detailed routing
+set_route_layers
+
+# Keep each bank channel's register and selects at its channel mouth
+# Channel c muxes macros m and m + 2, with m = (c / 2) * 4 + c % 2. The region spans the
+# channel's width and lies mostly on the band side of the mouth, so that the 256 registered
+# bits turn toward the middle of the band, where M2, M4 and M6 are free, rather than over
+# the macros, where only M6 is.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set bank_macros [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp "^$::env(BANK_PREFIX)\\.macro\\\[(\\d+)\\\]\\." $name -> index]} {
+    dict set bank_macros $index $inst
+  }
+}
+set band_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set depth [expr {round($::env(CHANNEL_REGION_DEPTH) * $dbu)}]
+set reach [expr {round($::env(CHANNEL_REGION_REACH) * $dbu)}]
+for {set channel 0} {$channel < $::env(BUFFER_MACROS) / 2} {incr channel} {
+  set near [dict get $bank_macros [expr {($channel / 2) * 4 + $channel % 2}]]
+  set far [dict get $bank_macros [expr {($channel / 2) * 4 + $channel % 2 + 2}]]
+  set near_box [$near getBBox]
+  set far_box [$far getBBox]
+  set llx [expr {min([$near_box xMax], [$far_box xMax])}]
+  set urx [expr {max([$near_box xMin], [$far_box xMin])}]
+  if {[$near_box yMin] > $band_middle} {
+    set edge [$near_box yMin]
+    set lly [expr {$edge - $reach}]
+    set ury [expr {$edge + $depth}]
+  } else {
+    set edge [$near_box yMax]
+    set lly [expr {$edge - $depth}]
+    set ury [expr {$edge + $reach}]
+  }
+  set region [odb::dbRegion_create $block channel_$channel]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $llx $lly $urx $ury
+  set group [odb::dbGroup_create $region channel_$channel]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "$::env(BANK_PREFIX).channel\\\[$channel\\\].*" [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "region channel_%d: %d cells in %.2f %.2f %.2f %.2f" $channel $members \
+    [expr {double($llx) / $dbu}] [expr {double($lly) / $dbu}] [expr {double($urx) / $dbu}] [expr {double($ury) / $dbu}]]
+  if {$members == 0} {
+    error "place: no cells of channel $channel"
+  }
+}
+
+# Thin out the band's edges between the two inner channels of each row, mouths included
+# Both write lanes and the inner channels' outputs run along these edges on M4 and M6,
+# between the write unit near the band's middle and the channel mouths to either side.
+foreach {west east} $::env(STRIP_MACROS) {
+  set west_box [[dict get $bank_macros $west] getBBox]
+  set east_box [[dict get $bank_macros $east] getBBox]
+  if {[$west_box yMin] > $band_middle} {
+    set strip_ury [expr {double([$west_box yMin]) / $dbu}]
+    set strip_lly [expr {$strip_ury - $::env(STRIP_HEIGHT)}]
+  } else {
+    set strip_lly [expr {double([$west_box yMax]) / $dbu}]
+    set strip_ury [expr {$strip_lly + $::env(STRIP_HEIGHT)}]
+  }
+  create_blockage -region [list [expr {double([$west_box xMax]) / $dbu}] $strip_lly \
+    [expr {double([$east_box xMin]) / $dbu}] $strip_ury] -max_density $::env(STRIP_DENSITY)
+}
 
 # Spread the cells, timed with the functional constraints
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
@@ -27,7 +95,8 @@ check_supplies 0
 check_constraints
 save_stage place_global
 
-# Repair slew, load and fanout, the scan enable's among them
+# Buffer the ports, then repair slew, load and fanout, the scan enable's among them
+buffer_ports
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design
@@ -38,39 +107,13 @@ check_placement -verbose
 global_connect
 check_supplies 1
 
-# Report timing at the slow corner
-set reports $::env(RESULTS_DIR)/reports
-file mkdir $reports
+# Report functional timing at the slow corner, with the scan enable held at 0 again
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $reports/place_setup.txt
-report_checks -path_delay min -group_path_count 3 > $reports/place_hold.txt
-foreach clock {core_clk ctl_clk} {
-  set file $reports/place_endpoints_$clock.txt
-  report_checks -path_group $clock -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -format end > $file
-  set worst INF
-  set total 0.0
-  set failing 0
-  set stream [open $file]
-  while {[gets $stream line] >= 0} {
-    if {![regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} continue
-    if {$worst eq "INF" || $slack < $worst} {
-      set worst $slack
-    }
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
-      incr failing
-    }
-  }
-  close $stream
-  puts [format "timing: %s worst slack %s ps, tns %.1f ps, %d failing endpoints" $clock $worst $total $failing]
-}
-report_wns
-report_tns
-report_design_area
+report_stage_timing place
 
 save_stage place
 write_verilog -remove_cells $::env(TAP_CELL_NAME) $::env(RESULTS_DIR)/place.v
 
 # Estimate routing congestion, without keeping the routes
+set reports $::env(RESULTS_DIR)/reports
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt

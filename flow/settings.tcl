@@ -26,6 +26,7 @@ set ::env(HEADER_WIDTH) 64.8
 set ::env(MERGE_WIDTH) 43.2
 set ::env(OUTPUT_WIDTH) 21.6
 set ::env(MERGE_MARGIN) 10.8
+set ::env(STATE_MACRO_GAP) 0.27
 set ::env(MERGE_DENSITY) 40
 set ::env(MERGE_UNIT) u_range_merge
 set ::env(UNIT_ORDER) {u_header u_range_merge u_write u_walker u_sni_queue}
@@ -52,11 +53,43 @@ set ::env(SCAN_CLOCK) core_clk
 set ::env(SCAN_BAND) 2.7
 
 # Placement
+set ::env(BANK_PREFIX) u_bank
+set ::env(CHANNEL_REGION_DEPTH) 4.0
+set ::env(CHANNEL_REGION_REACH) 16.0
 set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
-set ::env(PLACE_DENSITY) 0.55
+set ::env(STRIP_MACROS) {1 6 9 14}
+set ::env(STRIP_HEIGHT) 15.0
+set ::env(STRIP_DENSITY) 30
+set ::env(PLACE_DENSITY) 0.50
 set ::env(MAX_FANOUT) 24
+
+# Clock tree
+# The trunks run about 370 um to the farthest sinks, so the tree uses strong SLVT buffers
+# and is estimated on M5 rather than the platform's average clock wire. The tree's buffers
+# are the only SLVT cells.
+set ::env(MACRO_CLOCK_PIN) clk
+set ::env(CTS_WIRE_LAYER) M5
+set ::env(CTS_ROOT_BUFFER) BUFx24_ASAP7_75t_SL
+set ::env(CTS_BUFFERS) {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set ::env(CTS_MACRO_BUFFER) BUFx12f_ASAP7_75t_SL
+set ::env(CLOCK_ONLY_CELLS) {*_ASAP7_75t_SL}
+set ::env(CTS_MACRO_DELAY) 30
+set ::env(CTS_MACRO_WIRE_DELAY) 0.2
+set ::env(CTS_MACRO_DISTANCE_COST) 0.1
+set ::env(CTS_MACRO_TOLERANCE) 10
+set ::env(CTS_MAX_SKEW) 50
+set ::env(CTS_MAX_SLEW) 60
+set ::env(CTS_CLUSTER_SIZE) 30
+set ::env(CTS_CLUSTER_DIAMETER) 60
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
+set ::env(SETUP_SLACK_MARGIN) 10
+set ::env(HOLD_SLACK_MARGIN) 15
 
 # Routing
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
-set ::env(MIN_CLK_ROUTING_LAYER) M4
+set ::env(MIN_CLK_ROUTING_LAYER) M5
+set ::env(GROUTE_ITERATIONS) 100
+set ::env(GROUTE_ADJUSTMENTS) {M2 0.25 M3 0.20 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+set ::env(FILL_CELLS) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

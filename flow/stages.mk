@@ -1,6 +1,14 @@
 # Layout stages of hre
 
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(LIBS_SS) $(MACRO_LIBS)
+
+# Clock buffers in SLVT, held to the insertion delay limit; logic stays in the flavours of VTS
+CLOCK_VT := SLVT
+CLOCK_LIBS_SS := $(LIB_DIR)/asap7sc7p5t_INVBUF_$(CLOCK_VT)_SS_nldm_220122.lib
+CLOCK_LIBS_FF := $(LIB_DIR)/asap7sc7p5t_INVBUF_$(CLOCK_VT)_FF_nldm_220122.lib
+CLOCK_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(CLOCK_VT))_1x_220121a.lef
+export CLOCK_LIBS_SS CLOCK_LIBS_FF CLOCK_LEF
+TREE_INPUTS := $(LIBS_FF) $(CLOCK_LIBS_SS) $(CLOCK_LIBS_FF)
 OPENROAD ?= openroad
 
 .PHONY: floorplan pdn scan place picture check-floorplan check-flow-refusals
@@ -35,12 +43,14 @@ $(BUILD)/scan.odb $(BUILD)/scan.def &: $(STAMPS)/scan.hash
 # Global placement, chains, repair and legal placement
 place: $(BUILD)/place.odb
 $(STAMPS)/place.hash: private HASH_EXTRA = $(PNR_VERSION)
-$(STAMPS)/place.hash: $(BUILD)/scan.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
+$(STAMPS)/place.hash: $(BUILD)/scan.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/report_shift.tcl \
+  $(LAYOUT_COMMON) $(TREE_INPUTS) FORCE
 	$(update_hash)
 $(BUILD)/place_global.odb $(BUILD)/place_global.def $(BUILD)/place.odb $(BUILD)/place.def \
   $(BUILD)/place.v $(BUILD)/scan_chains.txt &: $(STAMPS)/place.hash
 	$(call need_tool,$(PNR_VERSION),the router)
 	$(PNR) -log $(BUILD)/place.log flow/place.tcl
+	REPORT_STAGE=place $(PNR) -log $(BUILD)/place_shift.log flow/report_shift.tcl
 
 # Pictures of the placement and its routing estimate
 picture: $(BUILD)/pictures/layout.png
@@ -65,3 +75,109 @@ check-floorplan: $(BUILD)/place.def $(BUILD)/floorplan.def
 # an unconstrained endpoint, overlapping macros and an open supply pin
 check-flow-refusals: $(BUILD)/place_global.odb
 	$(PNR) tests/cases/flow_checks.tcl
+
+# Clock trees, with the macros hung on the register tree, then setup and hold repair
+.PHONY: cts
+cts: $(BUILD)/cts.odb
+$(STAMPS)/cts.hash: private HASH_EXTRA = $(PNR_VERSION)
+$(STAMPS)/cts.hash: $(BUILD)/place.odb $(SDC_FILES) flow/cts.tcl $(LAYOUT_COMMON) $(TREE_INPUTS) FORCE
+	$(update_hash)
+$(BUILD)/cts.odb $(BUILD)/cts.def &: $(STAMPS)/cts.hash
+	$(call need_tool,$(PNR_VERSION),the router)
+	$(PNR) -log $(BUILD)/cts.log flow/cts.tcl
+
+# Global routing with repair, then detailed routing
+.PHONY: groute droute finish
+groute: $(BUILD)/groute.odb
+$(STAMPS)/groute.hash: private HASH_EXTRA = $(PNR_VERSION)
+$(STAMPS)/groute.hash: $(BUILD)/cts.odb $(SDC_FILES) flow/groute.tcl $(LAYOUT_COMMON) $(TREE_INPUTS) FORCE
+	$(update_hash)
+$(BUILD)/groute.odb $(BUILD)/groute.def &: $(STAMPS)/groute.hash
+	$(call need_tool,$(PNR_VERSION),the router)
+	$(PNR) -log $(BUILD)/groute.log flow/groute.tcl
+
+droute: $(BUILD)/droute.odb
+$(STAMPS)/droute.hash: private HASH_EXTRA = $(PNR_VERSION)
+$(STAMPS)/droute.hash: $(BUILD)/groute.odb $(SDC_FILES) flow/droute.tcl $(LAYOUT_COMMON) $(TREE_INPUTS) FORCE
+	$(update_hash)
+$(BUILD)/droute.odb $(BUILD)/droute.def &: $(STAMPS)/droute.hash
+	$(call need_tool,$(PNR_VERSION),the router)
+	$(PNR) -log $(BUILD)/droute.log flow/droute.tcl
+
+# Fill, the final layout, its netlist and parasitics
+finish: $(BUILD)/final.def
+$(STAMPS)/finish.hash: private HASH_EXTRA = $(PNR_VERSION)
+$(STAMPS)/finish.hash: $(BUILD)/droute.odb $(SDC_FILES) flow/finish.tcl flow/report_shift.tcl $(LAYOUT_COMMON) \
+  $(TREE_INPUTS) FORCE
+	$(update_hash)
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(STAMPS)/finish.hash
+	$(call need_tool,$(PNR_VERSION),the router)
+	$(PNR) -log $(BUILD)/finish.log flow/finish.tcl
+	REPORT_STAGE=final $(PNR) -log $(BUILD)/final_shift.log flow/report_shift.tcl
+
+# Picture of the global routing congestion, routed again by the open router from the DEF
+.PHONY: route-picture
+route-picture: $(BUILD)/pictures/route_congestion.png
+$(BUILD)/pictures/route_congestion.png: $(BUILD)/groute.def flow/picture_route.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(BUILD)/groute.def PICTURE_DIR=$(@D) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/picture_route.tcl
+
+# GDS: the final DEF with the kit's cell layouts, macros from their LEF
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(foreach vt,$(VTS) $(CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+.PHONY: gds
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.def flow/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(BUILD)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) --macro-lef $(MACRO_LEFS) --gds $(CELL_GDS) --top $(TOP) --out $@
+
+# Insertion delay and skew of both clocks at both corners, from the routed layout and
+# its parasitics, then the same check on a layout with a weak root buffer and a weak
+# buffer before one macro, which must fail on both
+CLOCK_INSERTION_LIMIT := 350
+CLOCK_SKEW_LIMIT := 80
+CHECK_CLOCKS = CHECK_DEF=$(1) CHECK_SPEF=$(BUILD)/final.spef CHECK_CORNER=$(2) \
+  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+  $(PNR) -log $(3) flow/check_clocks.tcl
+.PHONY: check-clocks check-vt check-utilization checks
+check-clocks: $(BUILD)/final.def $(BUILD)/final.spef
+	$(call need_tool,$(PNR_VERSION),the router)
+	$(call CHECK_CLOCKS,$(BUILD)/final.def,slow,$(BUILD)/check_clocks_slow.log)
+	$(call CHECK_CLOCKS,$(BUILD)/final.def,fast,$(BUILD)/check_clocks_fast.log)
+	@echo "check-clocks: a layout with weak clock buffers must fail"
+	sed -f tests/cases/weak_clock_buffers.sed $(BUILD)/final.def > $(BUILD)/weak_clock_buffers.def
+	! cmp -s $(BUILD)/final.def $(BUILD)/weak_clock_buffers.def
+	! $(call CHECK_CLOCKS,$(BUILD)/weak_clock_buffers.def,slow,$(BUILD)/weak_clock_buffers.log)
+	grep -q '^FAIL core_clk slow: insertion' $(BUILD)/weak_clock_buffers.log
+	grep -q '^FAIL core_clk slow: skew' $(BUILD)/weak_clock_buffers.log
+	@echo "check-clocks: the weak buffers were refused as they must be"
+
+# SLVT share of the final cells, then the same check with every RVT cell made SLVT,
+# which must fail
+SLVT_LIMIT := 25
+check-vt: $(BUILD)/final.def
+	python3 flow/check_vt.py --def $(BUILD)/final.def --limit $(SLVT_LIMIT)
+	@echo "check-vt: a layout of SLVT cells must fail"
+	sed -f tests/cases/slvt_cells.sed $(BUILD)/final.def > $(BUILD)/slvt_cells.def
+	! cmp -s $(BUILD)/final.def $(BUILD)/slvt_cells.def
+	! python3 flow/check_vt.py --def $(BUILD)/slvt_cells.def --limit $(SLVT_LIMIT) > $(BUILD)/slvt_cells.log
+	grep -q '^FAIL SLVT share' $(BUILD)/slvt_cells.log
+	@echo "check-vt: the SLVT layout was refused as it must be"
+
+# Utilization at floorplan, then the same check on a floorplan with two macros more than
+# the outline was sized for, which must fail
+check-utilization: $(BUILD)/place.def $(BUILD)/floorplan.def
+	python3 flow/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def \
+	  > $(BUILD)/check_utilization.log; status=$$?; cat $(BUILD)/check_utilization.log; exit $$status
+	grep -q '^PASS utilization' $(BUILD)/check_utilization.log
+	@echo "check-utilization: a floorplan with two extra macros must fail"
+	sed -f tests/cases/extra_macros.sed $(BUILD)/floorplan.def > $(BUILD)/extra_macros.def
+	! cmp -s $(BUILD)/floorplan.def $(BUILD)/extra_macros.def
+	! python3 flow/check_floorplan.py --floorplan $(BUILD)/extra_macros.def \
+	  --placed $(BUILD)/place.def > $(BUILD)/extra_macros.log
+	grep -q '^FAIL utilization' $(BUILD)/extra_macros.log
+	@echo "check-utilization: the extra macros were refused as they must be"
+
+# The project's own checks of the layout
+checks: check-floorplan check-utilization check-clocks check-vt

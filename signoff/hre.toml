@@ -96,3 +96,8 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Feed points: one per modelled bump, 50 um per rail, written by the power grid stage
+[power]
+sources.VDD = [["M9", 39.660, 39.120], ["M9", 89.660, 39.120], ["M9", 139.660, 39.120], ["M9", 189.660, 39.120], ["M9", 239.660, 39.120], ["M9", 289.660, 39.120], ["M9", 339.660, 39.120], ["M9", 39.660, 89.120], ["M9", 89.660, 89.120], ["M9", 139.660, 89.120], ["M9", 189.660, 89.120], ["M9", 239.660, 89.120], ["M9", 289.660, 89.120], ["M9", 339.660, 89.120], ["M9", 39.660, 139.120], ["M9", 89.660, 139.120], ["M9", 139.660, 139.120], ["M9", 189.660, 139.120], ["M9", 239.660, 139.120], ["M9", 289.660, 139.120], ["M9", 339.660, 139.120], ["M9", 39.660, 189.120], ["M9", 89.660, 189.120], ["M9", 139.660, 189.120], ["M9", 189.660, 189.120], ["M9", 239.660, 189.120], ["M9", 289.660, 189.120], ["M9", 339.660, 189.120], ["M9", 39.660, 239.120], ["M9", 89.660, 239.120], ["M9", 139.660, 239.120], ["M9", 189.660, 239.120], ["M9", 239.660, 239.120], ["M9", 289.660, 239.120], ["M9", 339.660, 239.120]]
+sources.VSS = [["M9", 14.660, 14.120], ["M9", 64.660, 14.120], ["M9", 114.660, 14.120], ["M9", 164.660, 14.120], ["M9", 214.660, 14.120], ["M9", 264.660, 14.120], ["M9", 314.660, 14.120], ["M9", 364.660, 14.120], ["M9", 14.660, 64.120], ["M9", 64.660, 64.120], ["M9", 114.660, 64.120], ["M9", 164.660, 64.120], ["M9", 214.660, 64.120], ["M9", 264.660, 64.120], ["M9", 314.660, 64.120], ["M9", 364.660, 64.120], ["M9", 14.660, 114.120], ["M9", 64.660, 114.120], ["M9", 114.660, 114.120], ["M9", 164.660, 114.120], ["M9", 214.660, 114.120], ["M9", 264.660, 114.120], ["M9", 314.660, 114.120], ["M9", 364.660, 114.120], ["M9", 14.660, 164.120], ["M9", 64.660, 164.120], ["M9", 114.660, 164.120], ["M9", 164.660, 164.120], ["M9", 214.660, 164.120], ["M9", 264.660, 164.120], ["M9", 314.660, 164.120], ["M9", 364.660, 164.120], ["M9", 14.660, 214.120], ["M9", 64.660, 214.120], ["M9", 114.660, 214.120], ["M9", 164.660, 214.120], ["M9", 214.660, 214.120], ["M9", 264.660, 214.120], ["M9", 314.660, 214.120], ["M9", 364.660, 214.120], ["M9", 14.660, 264.120], ["M9", 64.660, 264.120], ["M9", 114.660, 264.120], ["M9", 164.660, 264.120], ["M9", 214.660, 264.120], ["M9", 264.660, 264.120], ["M9", 314.660, 264.120], ["M9", 364.660, 264.120]]

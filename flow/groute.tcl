@@ -1,0 +1,43 @@
+# Global routing of hre
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage_corners cts
+set ::clock_tree_built 1
+read_constraints
+set_route_layers
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+
+# Route globally
+global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -verbose \
+  -congestion_report_file $reports/groute_congestion.rpt
+
+# Repair what the routed wires show
+estimate_parasitics -global_routing
+report_clock_tree groute_before_repair
+report_stage_timing groute_before_repair {slow fast}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Route all nets again, since an incremental route leaves the repair's overflow in place,
+# and stop on any overflow that remains
+utl::teeStringBegin
+global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -verbose \
+  -congestion_report_file $reports/groute_congestion.rpt
+set log [utl::teeStringEnd]
+if {[regexp {exceed the adjusted capacity by (\d+) tracks} $log -> overflow]} {
+  error "groute: overflow of $overflow tracks, see $reports/groute_congestion.rpt"
+}
+puts "groute: no overflow"
+
+estimate_parasitics -global_routing
+report_clock_tree groute
+report_stage_timing groute {slow fast}
+save_stage groute
+write_guides $::env(RESULTS_DIR)/groute.guide
