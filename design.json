@@ -67,7 +67,9 @@
       "+test=walker",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=workload +seed=2",
+      "+test=resets +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
