@@ -121,7 +121,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set latch [odb::dbInst_create $block [$db findMaster $::env(LOCKUP_CELL)] "scan_lockup_$chain"]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-      set net [odb::dbNet_create $block "scan_lockup_$chain"]
+      set net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
       [$latch findITerm Q] connect $net
       set location [$previous getLocation]
       $latch setLocation [lindex $location 0] [lindex $location 1]
