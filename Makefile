@@ -134,6 +134,11 @@ ci:
 
 ci-flow: synth place equiv early check-floorplan
 
+# The whole block to GDS, the project's own checks, then every sign-off check
+.PHONY: signoff
+signoff: gds checks
+	signoff run signoff/$(TOP).toml
+
 clean:
 	rm -rf $(BUILD)
 

@@ -9,12 +9,10 @@ column names the testbench runs (``+test=NAME``), the protocol model checks
 (``make model`` and the fault that ``make model-faults`` must find) and the
 run records that cover each row.
 
-The testbench has been run on the RTL for ``short``, ``workload``, ``cut``,
-``busy`` and ``limits`` without a verdict, name or release mismatch, but each
-of those runs still ends in errors, among them a control-register transfer
-left unanswered, so none of them counts as passed yet. ``resets``, ``walker`` and
-``registers`` have not yet been run on the RTL. Routing and the ECO have not
-yet been run.
+Every testbench run named below passes on the RTL of commit 12795a3 in
+sign-off's bench check. Global routing reaches zero overflow (record
+003-clock-tree-and-route). The ECO has not yet been run, and no run at 48
+contexts was made at the top level.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +36,7 @@ yet been run.
        status 2 and the release follows. MALFORMED is given only for a cut
        inside a header.
      -
-       - ``+test=cut`` (not yet passed)
+       - ``+test=cut``
        - ``make model`` message check, fault ``message_cut_keeps_context``
    * - R2
      - One packet of 44 records of 26 bytes (1-byte fragments, offsets 0 to
@@ -52,7 +50,6 @@ yet been run.
        SKIPPED records touch no state. The figure counts handshake records.
      -
        - ``+test=short`` and ``+test=workload`` with ``FIGURE throughput_pct``
-         (not yet passed)
        - ``make model`` pipeline_range check
    * - R3
      - Context 7 completes while ``sni_tready`` is held low for 2,000 cycles.
@@ -64,7 +61,7 @@ yet been run.
        last beat of the context's ``sni_`` packet is accepted. Records and
        opens for a busy context get BUSY and change nothing.
      -
-       - ``+test=busy`` (not yet passed)
+       - ``+test=busy``
        - ``make model`` message check (every completed message is released)
    * - R4
      - About 534 nets cross a 16 um channel mouth, which has 1,003 vertical
@@ -78,7 +75,7 @@ yet been run.
        - ``runs/001-first-placement.rst`` (estimated overflow at the channel
          mouths while 512 read bits left each channel, fixed by the registered
          first mux stage)
-       - global routing not yet run
+       - zero global-route overflow, runs/003-clock-tree-and-route.rst
    * - R5
      - Spare gates placed in the range-merge region drive nothing in the
        base revision, against the rule that every cell serves the function.
@@ -97,7 +94,7 @@ yet been run.
      - Both resets are asserted and released through two-flop synchronizers,
        every other register resets synchronously, clocks run during reset,
        and the minimum reset lengths are derived in the specification.
-     - ``+test=resets`` (not yet run)
+     - ``+test=resets``
    * - R7
      - With 48 contexts (12 buffer macros), ``rec_tid`` 48 maps onto context
        0's words and overwrites them. With 13 or 15 macros one macro has no
@@ -120,7 +117,7 @@ yet been run.
        - ``make model`` pipeline_merge check, fault
          ``pipeline_no_queue_merge``
        - ``+test=limits``, fragments sharing edge words back to back and out
-         of order (not yet passed)
+         of order
    * - R9
      - Packet A of context 5 ends with a record in M2 while packet B of
        context 5 follows at once. B's first record read the state macros
@@ -132,8 +129,7 @@ yet been run.
      -
        - ``make model`` pipeline_range check, fault
          ``pipeline_forward_in_packet``
-       - ``+test=limits``, back-to-back packets of one context (not yet
-         passed)
+       - ``+test=limits``, back-to-back packets of one context
    * - R10
      - A cookie-restarted ClientHello arrives as one fragment with a newer
        message sequence, so it is both a restart and a whole message. Given
@@ -143,7 +139,7 @@ yet been run.
      -
        - ``make model`` message check, fault
          ``message_restart_hides_complete``
-       - ``+test=limits``, one-fragment cookie ClientHello (not yet passed)
+       - ``+test=limits``, one-fragment cookie ClientHello
    * - R11
      - A completing fragment of 1,200 bytes is cut 40 beats after its header.
        A walk queued at the COMPLETE header reads bytes that never arrived
@@ -165,7 +161,7 @@ yet been run.
      -
        - ``make model`` pipeline_range check, fault ``pipeline_clip_in_m1``
        - ``+test=limits``, second record of a packet with another message
-         length (not yet passed)
+         length
    * - R13
      - After a core reset, or after its context was dropped, a flow sends its
        next fragment without an open. The plan gave no behaviour for a
@@ -176,8 +172,7 @@ yet been run.
      -
        - ``make model`` message check, fault ``message_idle_needs_open``
        - ``+test=limits``, fragment for an idle context without an open, and
-         ``+test=busy``, reuse of released contexts without an open (not yet
-         passed)
+         ``+test=busy``, reuse of released contexts without an open
    * - R14
      - A beat of payload at an offset that is not word aligned spans two
        words, and so does every short fragment that crosses a word boundary.
@@ -190,6 +185,5 @@ yet been run.
        edge word is held.
      -
        - ``+test=workload`` and ``+test=short`` with ``FIGURE throughput_pct``
-         (not yet passed)
        - the remaining pattern, fragments that need two merge reads, is given
          in the specification

@@ -80,8 +80,10 @@ block's pins, because the block times the paths between them as ordinary
 single-cycle paths. ``csr_`` is timed on ``ctl_clk`` at the boundary, so
 drive and sample it on that clock. Both trees start at the pins in the north
 gap and are built to an insertion delay of at most 350 ps with skew within
-80 ps, so that the block balances with its neighbours. The measured insertion
-delay of each clock will be given with the hand-off once the tree is built.
+80 ps, so that the block balances with its neighbours. On the layout of
+record 003-clock-tree-and-route, ``core_clk`` has 305.8 ps of insertion at SS
+and 210.9 ps at FF, and ``ctl_clk`` 65.2 ps and 41.6 ps (the specification's
+Clocks section has the skews).
 
 In shift mode both clocks run at 10 ns.
 
@@ -145,7 +147,11 @@ order of every chain is written with the hand-off.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of a revision from its routed database:
+The views below make up the hand-off of a revision. ``make gds`` builds the
+GDS, the routed netlist (``build/hre/final.v``) and its extracted parasitics
+(``build/hre/final.spef``) today, and the SDC of each mode stands in
+``constraints/``. The block's LEF and Liberty are not built yet, and no
+``make handoff`` target exists yet.
 
 .. list-table::
    :header-rows: 1

@@ -440,6 +440,13 @@ serve the function and no spare cells are placed. With an odd number of
 buffer macros (52 or 60 contexts) the last macro stands alone with its own
 channel.
 
+Each bank channel's read register and select cells are kept in a placement
+region at the channel's mouth, mostly on the band side, so that only 256 read
+bits leave each channel. A strip of 30% placement density, 15 um high, runs
+along the band's north and south edges, where both write lanes and the
+channel outputs turn toward the middle of the band. The two context-state
+macros stand one row apart, because abutted they give M4 spacing faults.
+
 Channel width
 ~~~~~~~~~~~~~
 
@@ -685,6 +692,37 @@ Skew stays within 80 ps on each clock, counting the macro clock pins as sinks.
 ``ctl_clk`` reaches only the control registers near the north gap and the
 scan lockup latches. The project's own script measures insertion and skew on
 both clocks.
+
+The macro clock pins are taken off the nets before the tree is built. Each is
+then fed by a buffer of its own at the pin, on the tree net whose arrival
+suits it, so the macros land within 12 ps of the register mean. The tree
+buffers are BUFx12 to BUFx24 in SLVT, which took 30 to 40 ps off the
+insertion against LVT; they are about 1% of the cells. On the layout of record
+003-clock-tree-and-route the check script measured, without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion (ps)
+     - skew (ps)
+   * - ``core_clk``
+     - SS
+     - 305.8
+     - 40.5
+   * - ``core_clk``
+     - FF
+     - 210.9
+     - 34.4
+   * - ``ctl_clk``
+     - SS
+     - 65.2
+     - 5.0
+   * - ``ctl_clk``
+     - FF
+     - 41.6
+     - 2.9
 
 Power grid
 ----------

@@ -36,3 +36,21 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - 1,968 tracks (estimate)
      - not run
      - not read
+   * - `003-clock-tree-and-route <003-clock-tree-and-route.rst>`_
+     - b28d42c
+     - GDS
+     - +63.3 (extracted)
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0 router markers
+     - not read
+   * - `004-first-signoff <004-first-signoff.rst>`_
+     - 263b6cb
+     - sign-off
+     - see record 003
+     - 0
+     - see record 003
+     - 0
+     - not finished
+     - not read

@@ -97,6 +97,22 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the scan bit for half a cycle where a chain passes from ctl_clk to core_clk registers"
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp", "csr_rresp"]
+reason = "the register slave answers every access with OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb[2]", "csr_wstrb[3]"]
+reason = "no writable register has bits above 11, so the upper write data and its strobes are unused, as the register map states"
+
 # Feed points: one per modelled bump, 50 um per rail, written by the power grid stage
 [power]
 sources.VDD = [["M9", 39.660, 39.120], ["M9", 89.660, 39.120], ["M9", 139.660, 39.120], ["M9", 189.660, 39.120], ["M9", 239.660, 39.120], ["M9", 289.660, 39.120], ["M9", 339.660, 39.120], ["M9", 39.660, 89.120], ["M9", 89.660, 89.120], ["M9", 139.660, 89.120], ["M9", 189.660, 89.120], ["M9", 239.660, 89.120], ["M9", 289.660, 89.120], ["M9", 339.660, 89.120], ["M9", 39.660, 139.120], ["M9", 89.660, 139.120], ["M9", 139.660, 139.120], ["M9", 189.660, 139.120], ["M9", 239.660, 139.120], ["M9", 289.660, 139.120], ["M9", 339.660, 139.120], ["M9", 39.660, 189.120], ["M9", 89.660, 189.120], ["M9", 139.660, 189.120], ["M9", 189.660, 189.120], ["M9", 239.660, 189.120], ["M9", 289.660, 189.120], ["M9", 339.660, 189.120], ["M9", 39.660, 239.120], ["M9", 89.660, 239.120], ["M9", 139.660, 239.120], ["M9", 189.660, 239.120], ["M9", 239.660, 239.120], ["M9", 289.660, 239.120], ["M9", 339.660, 239.120]]

@@ -1,0 +1,52 @@
+First whole sign-off run
+========================
+
+``signoff run signoff/hre.toml`` was run on the layout of commit 263b6cb
+(the routed block of record 003 with the lockup latch's net renamed), with
+four jobs. An earlier start on commit 12795a3 stopped at once on every check
+of the final netlist, because a net and an instance were both named
+``scan_lockup_4``; commit 263b6cb renamed the net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, equiv, rtl, coverage, bench, gatesim, mutants,
+       lvs, grid, placement
+     - pass
+   * - antenna
+     - not applicable (the kit has no antenna rules)
+   * - structure
+     - fail: one lockup latch, the constant OKAY responses and 22 unused
+       write-data and strobe bits were not listed
+   * - crossings
+     - fail: ``core_rst_n`` reaches 945 pins in func mode past the
+       synchronizer, the bank channels' clock-gate enables among them
+   * - slack, clocks, electrical, routing, power, ir, drc and the rest
+     - still running when this record was written
+
+Lines from the report::
+
+    PASS  equiv        6 of 6 items passed, 113 s
+    PASS  gatesim      24 of 24 items passed, 604 s
+    PASS  mutants      2 of 2 items passed, 807 s
+    PASS  lvs          7 of 7 items passed, 890 s
+    FAIL  crossings    2 of 3 items passed, 592 s
+            fail synchroniser/core_rst_n: core_rst_n reaches
+            u_bank.channel[0].u_channel_gate.u_icg.ENA, which is no flip-flop
+
+Causes and next steps
+---------------------
+
+The structure items are design intent: the lockup latches join the scan
+chains across clocks, the interface specification answers every access with
+OKAY, and no register has bits above 11. ``signoff/hre.toml`` now lists them
+under ``[[allow]]`` with those reasons; this was not rerun.
+
+The crossing report lists the reset pin reaching every register with a
+synchronous reset, not only the clock gates, so the scan_mode bypass of the
+reset synchronizer is not blocked in the search, although the functional
+constraints hold ``scan_mode`` at 0. The channel clock gates take the reset
+in their enable, which the bypass also reaches. The cause was not found
+before this work landed; the row stands in ``signoff/pending``.
