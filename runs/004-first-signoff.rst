@@ -23,7 +23,14 @@ of the final netlist, because a net and an instance were both named
    * - crossings
      - fail: ``core_rst_n`` reaches 945 pins in func mode past the
        synchronizer, the bank channels' clock-gate enables among them
-   * - slack, clocks, electrical, routing, power, ir, drc and the rest
+   * - slack (36 items, every mode and corner), corners, parasitics, power
+     - pass
+   * - drc
+     - fail: 568 M4.S.2 (spacing 40 nm) and 132 M4.W.5 (width 44 nm) markers
+       at the macros' M4 pin edges, first at (141.93, 85.40) beside buffer
+       macro 11 and at (143.41, 138.06) at a context-state macro
+   * - clocks, electrical, routing, ir, macros, sdc, constrained,
+       exceptions, goals
      - still running when this record was written
 
 Lines from the report::
@@ -38,6 +45,11 @@ Lines from the report::
 
 Causes and next steps
 ---------------------
+
+The DRC markers sit on the macros' left edges, where the router reaches the
+M4 pins. The router's own check found none, and the kit's fakeram macros have
+no GDS, so the merged layout holds only their LEF pins and obstructions. The
+cause was not found before this work landed.
 
 The structure items are design intent: the lockup latches join the scan
 chains across clocks, the interface specification answers every access with
