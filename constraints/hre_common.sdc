@@ -70,8 +70,7 @@ set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # The reset pins are asynchronous and feed two-flop synchronizers, so they get a
 # bound of one core period from the pin in place of a budget. The bound also covers
-# the scan_mode bypass to every register's reset, which the timer follows even with
-# scan_mode held at 0, because the bypass mux is built from AND-OR cells.
+# the scan_mode bypass to every register's reset, which is open in shift mode.
 set reset_inputs [get_ports {core_rst_n ctl_rst_n}]
 set_max_delay -ignore_clock_latency $core_period -from $reset_inputs
 
