@@ -77,7 +77,9 @@ foreach {west east} $::env(STRIP_MACROS) {
 }
 
 # Spread the cells, timed with the functional constraints
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# The placer also follows its own congestion estimate, because the global router is
+# left with an edge or two over capacity at the channel mouths without it.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # Release the low-density region, which the legalizer would take as a hard blockage
 # Global placement has already spread the cells in it to the region's density.

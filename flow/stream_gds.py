@@ -6,6 +6,9 @@ import sys
 
 import klayout.db as db
 
+# The layer that the platform's layer map gives cell outlines
+OUTLINE = (235, 0)
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -30,20 +33,32 @@ def main():
         cell_layouts.append(layout)
         print(f"gds: {layout.cells()} cells from {path}")
 
-    # Draw the macros from their LEF pins and obstructions
+    # The macros have no layout: draw each as its outline alone, so that the GDS
+    # holds no metal of theirs and a reader takes them as black boxes. Pin
+    # shapes drawn from the LEF abstract would be checked as real metal, and the
+    # abstract puts its signal pins 24 nm from its supply pins on M4.
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
     config.read_lef_with_def = False
-    config.produce_obstructions = True
+    config.produce_obstructions = False
     config.macro_resolution_mode = 1
     for path in args.macro_lef:
         config.lef_files = [os.path.abspath(args.lef[0])]
         layout = db.Layout()
         layout.read(path, options)
+        outline = layout.find_layer(OUTLINE[0], OUTLINE[1])
+        if outline is None:
+            sys.exit(f"gds: no outline layer {OUTLINE} from {path}")
+        for cell in layout.each_cell():
+            for index in layout.layer_indexes():
+                if index != outline:
+                    cell.shapes(index).clear()
+            if cell.bbox().empty():
+                sys.exit(f"gds: macro {cell.name} from {path} has no outline")
         cell_layouts.append(layout)
-        print(f"gds: {layout.cells()} cells from {path}")
+        print(f"gds: {layout.cells()} cells from {path}, outlines only")
 
     # Read the DEF with the platform's layer map, each cell from its layout
     config.lef_files = [os.path.abspath(path) for path in args.lef + args.macro_lef]
