@@ -84,6 +84,7 @@ puts "scan: $total scan flops in [llength [lsort -unique [dict values $domains]]
 set by_x [lsort -real -index 1 $flops]
 set start 0
 set lockups 0
+set dead_nets {}
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
@@ -140,6 +141,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous $inst
   }
   set port_out [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$port_out getNet]
+  if {$old_net ne "NULL"} {
+    lappend dead_nets $old_net
+  }
   $port_out disconnect
   $port_out connect $net
   puts [format "scan: chain %d, %d flops, %s to %s" $chain [llength $order] \
@@ -148,19 +153,33 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $chain_file
 puts "scan: $chains chains, $lockups lockup latches"
 
-# Remove the tie cells that held scan_out low in the RTL
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
-  set output [lindex [$inst getITerms] 0]
-  foreach iterm [$inst getITerms] {
+# Remove the cells that held scan_out low in the RTL
+# Synthesis drives each port from a buffer on one tie cell. The buffers would be left
+# driving nets that still carry the ports' names, so every net that drives nothing is
+# removed with its driver, back to the tie cell.
+while {[llength $dead_nets]} {
+  set net [lindex $dead_nets 0]
+  set dead_nets [lrange $dead_nets 1 end]
+  if {[llength [$net getBTerms]]} continue
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set output $iterm
+      set driver $iterm
+    } else {
+      incr loads
     }
   }
-  set net [$output getNet]
-  if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
-    puts "scan: removed [$inst getName], which drove nothing"
+  if {$loads} continue
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ni $dead_nets} {
+        lappend dead_nets [$iterm getNet]
+      }
+    }
+    puts "scan: removed [$inst getName] ([[$inst getMaster] getName]), which drove nothing"
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
   }
+  odb::dbNet_destroy $net
 }
