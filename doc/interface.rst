@@ -56,6 +56,12 @@ request. It sees requests from the third ``ctl_clk`` edge after ``ctl_rst_n``
 rises, so a request offered in the first cycle after the reset ends is held
 by the master and taken no later than the fourth edge.
 
+With ``scan_mode`` high the reset pins bypass the synchronizers, so every
+release acts two edges of its clock earlier than in use, and ``rec_tready``
+rises no later than the second ``core_clk`` edge after ``core_rst_n`` rises
+while a request offered in the first cycle after ``ctl_rst_n`` rises is taken
+no later than the second ``ctl_clk`` edge.
+
 Ports
 -----
 
