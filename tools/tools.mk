@@ -21,3 +21,7 @@ RUN_EQUIV = tclsh tools/equiv.tcl
 
 # Stop a recipe whose tool is missing
 need_tool = @test -n '$(1)' || { echo "$(2) is not installed"; exit 1; }
+
+# Gate-level runs of the routed netlist, with cell models written from Liberty
+CELL_MODELS = gatesyn models
+RUN_NETSIM = tclsh tools/netsim.tcl
