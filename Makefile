@@ -99,6 +99,9 @@ $(NETLIST): $(STAMPS)/synth.hash
 # Layout stages: floorplan, pdn, scan, place, check-floorplan
 -include flow/stages.mk
 
+# Gate-level runs of the routed netlist
+-include tests/netlist/netlist.mk
+
 # Protocol models
 -include model/model.mk
 
@@ -136,7 +139,7 @@ ci-flow: synth place equiv early check-floorplan
 
 # The whole block to GDS, the project's own checks, then every sign-off check
 .PHONY: signoff
-signoff: gds checks
+signoff: gds checks netlist-sims
 	signoff run signoff/$(TOP).toml
 
 clean:
