@@ -414,11 +414,12 @@ With the planning figure the core needs (47,121.9 + 6,000) / 0.52 =
 102,157 um2, so 369.1 x 276.8 um at 4:3. The floorplan script repeats this
 sum on every netlist, from the cell area that the netlist reports, and rounds
 the width to whole sites (0.054 um) and the height to whole rows (0.27 um).
-The first synthesis gave 5,924 um2 of cells. The latest floorplan run read
-6,916 um2 and made a core of 372.222 x 279.180 um (52.00%) inside a die of
-376.542 x 282.420 um, with margins of 2.16 um at the sides and 1.62 um at the
-top and bottom. The outline is fixed at RTL freeze, from the netlist of that
-day.
+The first synthesis gave 5,924 um2 of cells. The outline was fixed at RTL
+freeze (``runs/005-rtl-freeze.rst``): the frozen netlist has 8,217 um2 of
+cells, which gave a core of 376.704 x 282.420 um (52.02%) inside a die of
+381.024 x 285.660 um, with margins of 2.16 um at the sides and 1.62 um at the
+top and bottom. The layout settings now hold these areas, so a later netlist
+keeps the outline and the floorplan check reports its utilization.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -786,8 +787,9 @@ ending on a ``core_clk`` flop near the north edge. A chain that passes from
 ``ctl_clk`` flops to ``core_clk`` flops has a lockup latch there. The macros
 are not in a chain. ``scan_en`` is also the clock gates' test enable, and
 ``scan_mode`` makes the reset pins drive the synchronous resets directly.
-The latest stitch made eight chains of 1,648 to 1,649 flops, so one load takes
-1,649 shift cycles, 16.5 us at 10 ns.
+The stitch of the frozen RTL makes eight chains of 1,827 to 1,828 flops, so
+one load takes 1,828 shift cycles, 18.3 us at 10 ns. ``make netlist-sims``
+flushes every chain of the routed netlist in the simulator.
 
 Protocol models
 ---------------

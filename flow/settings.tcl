@@ -9,13 +9,13 @@ set ::env(BUFFER_MACROS) 16
 
 # Floorplan
 set ::env(PLACE_SITE) asap7sc7p5t
-# The outline follows the netlist until RTL freeze, when CORE_AREA and DIE_AREA
-# take the numbers that the last run printed.
+# The outline is fixed at RTL freeze, from the core that 52% utilization at the
+# floorplan gave the frozen netlist. Empty areas size the core from the netlist again.
 set ::env(CORE_UTILIZATION) 52
 set ::env(CORE_UTILIZATION_TOLERANCE) 1.0
 set ::env(CORE_ASPECT_RATIO) 0.75
-set ::env(CORE_AREA) {}
-set ::env(DIE_AREA) {}
+set ::env(CORE_AREA) {2.160 1.620 378.864 284.040}
+set ::env(DIE_AREA) {0 0 381.024 285.660}
 set ::env(CORE_MARGIN_X) 2.16
 set ::env(CORE_MARGIN_Y) 1.62
 set ::env(CHANNEL_WIDTH) 20.0
