@@ -102,6 +102,9 @@ $(NETLIST): $(STAMPS)/synth.hash
 # Gate-level runs of the routed netlist
 -include tests/netlist/netlist.mk
 
+# Hand-off views of the routed block
+-include flow/handoff.mk
+
 # Protocol models
 -include model/model.mk
 
@@ -139,7 +142,7 @@ ci-flow: synth place equiv early check-floorplan
 
 # The whole block to GDS, the project's own checks, then every sign-off check
 .PHONY: signoff
-signoff: gds checks netlist-sims
+signoff: gds checks netlist-sims check-handoff check-handoff-broken
 	signoff run signoff/$(TOP).toml
 
 clean:

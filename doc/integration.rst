@@ -13,9 +13,9 @@ Outline
 -------
 
 The block is a rectangle of 4:3 with its pins on three sides and nothing on
-the south edge. The outline follows the netlist until RTL freeze and is fixed
-from then on. The current run gives a die of 376.542 x 282.420 um. Take the
-size and pin positions from the LEF of the hand-off, not from this page.
+the south edge. The outline was fixed at RTL freeze, with a die of 381.024 x
+285.660 um and the core from (2.160, 1.620) to (378.864, 284.040) um. Take the
+pin positions from the LEF of the hand-off.
 
 Signals use M1 to M7 inside the block. M8 and M9 carry only the supply mesh,
 whose M9 straps are the supply pins.
@@ -147,29 +147,77 @@ order of every chain is written with the hand-off.
 Hand-off views
 --------------
 
-The views below make up the hand-off of a revision. ``make gds`` builds the
-GDS, the routed netlist (``build/hre/final.v``) and its extracted parasitics
-(``build/hre/final.spef``) today, and the SDC of each mode stands in
-``constraints/``. The block's LEF and Liberty are not built yet, and no
-``make handoff`` target exists yet.
+The views below make up the hand-off of a revision. They are written from the
+final layout (``build/hre/final.odb`` and the files beside it), which ``make
+gds`` builds. ``make handoff`` writes them to ``build/hre/handoff/`` and never
+runs the flow itself, so if a part of the final layout is missing, or its GDS
+is older than its DEF, it stops and names the file.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the layout, macros merged
-   * - LEF
-     - outline, pins, obstructions and supply pins
-   * - Liberty
-     - block timing at the slow and fast corners
-   * - netlist
-     - Verilog with scan stitched
-   * - SPEF
-     - extracted parasitics
-   * - SDC
-     - one file for each mode, ``func`` and ``shift``
+   * - ``hre.lef``
+     - abstract with the size of the die, the signal pins on M4 to M7, VDD
+       and VSS on the M9 straps, and obstructions over the whole die on M1 to
+       M7 and over the M8 straps
+   * - ``hre_slow.lib``
+     - timing model of the functional mode at SS, 0.63 V, 100 C
+   * - ``hre_fast.lib``
+     - timing model of the functional mode at FF, 0.77 V, 0 C
+   * - ``hre.v``
+     - routed netlist with the scan chains and the supply connections, fillers
+       left out
+   * - ``hre.gds``
+     - copy of the final GDS, in which each memory macro is an outline only,
+       because the kit's macros have no layout
+   * - ``hre.spef``
+     - copy of the extracted parasitics, one extraction that serves both
+       corners
+   * - ``hre_scan_chains.txt``
+     - copy of the order of every scan chain
+   * - ``constraints/hre_func.sdc``, ``constraints/hre_shift.sdc``
+     - the SDC of each mode, which stays in ``constraints/``
+
+Each timing view is written in a session that loads only its own corner's
+cell libraries, the extracted parasitics and the functional constraints. A
+session of its own is needed because, with both corners loaded, the fast view
+takes part of its figures from the slow corner. The constraints are read with
+``::hre_views`` set, which leaves out the input drivers, because the model
+would add a driver's delay to every arc. The clock arcs start at the clock
+pins, so they include the block's own clock tree.
+
+Note what the views leave out:
+
+- The memory macros have a typical view only, which both corners read, so
+  every figure that passes through a macro is an estimate.
+- Scan shift and the reset bypass are not modelled. ``scan_en`` and
+  ``scan_mode`` are held at 0 and have no arcs, while ``scan_in`` and
+  ``scan_out`` keep the arcs of the first and last flop of each chain. Time
+  shift mode on the netlist and parasitics with ``constraints/hre_shift.sdc``.
+- The reset pins have setup arcs only, since the constraints have no hold
+  check on them.
+- The delay arcs carry no on-chip variation derate, so your own
+  ``set_timing_derate`` applies to them as to any cell. The setup and hold
+  checks on the inputs already carry the derates of the block's constraints.
+  Clock uncertainty is in neither.
+- Ports that no path reaches have no arcs: ``csr_bresp`` and ``csr_rresp``,
+  which are constant, and ``csr_wdata[31:12]`` and ``csr_wstrb[3:2]``, which
+  no register reads.
+- The area of the Liberty cell is the block's cell area, not the die. Take
+  the size from the LEF.
+
+``make check-handoff`` reads the three views and checks them against the
+ports of ``rtl/hre.sv``, the routed netlist, the die of the final DEF and the
+ports that the layout times. It fails on a missing port or supply pin, a size
+that differs from the die, a signal layer that is not blocked, a timed
+interface port without its arcs in a view, and a fast view whose
+clock-to-output or minimum period is not below the slow view's. It also
+prints the clock-to-output, setup and hold of a few ports in both views.
+``make check-handoff-broken`` runs the same check on an abstract without the
+``rec_tready`` pin and on the slow view given as the fast one, and passes only
+when both are refused.
 
 Two revisions are handed over. The base revision is the frozen design, and
 the ECO revision changes only the range-merge unit, so that a fragment whose

@@ -1,0 +1,2 @@
+# Delete the pin of rec_tready from the abstract
+/^  PIN rec_tready$/,/^  END rec_tready$/d
