@@ -54,3 +54,21 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - 0
      - not finished
      - not read
+   * - `005-rtl-freeze <005-rtl-freeze.rst>`_
+     - bd19acf
+     - sign-off
+     - +53.0
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 11,130
+   * - `006-frozen-signoff <006-frozen-signoff.rst>`_
+     - 039ca63
+     - sign-off, SIGNOFF PASS
+     - +52.3
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 11,101
