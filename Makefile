@@ -19,8 +19,10 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 ifeq ($(RTL_FILES),)
 $(error design.json lists no RTL files)
 endif
+ifneq ($(filter rtl/%,$(RTL_FILES)),)
 ifneq ($(filter-out $(RTL_FILES),$(wildcard rtl/*.sv)),)
 $(warning design.json leaves out $(filter-out $(RTL_FILES),$(wildcard rtl/*.sv)))
+endif
 endif
 else
 RTL_FILES := rtl/hre_pkg.sv $(filter-out rtl/hre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -105,6 +107,9 @@ $(NETLIST): $(STAMPS)/synth.hash
 # Hand-off views of the routed block
 -include flow/handoff.mk
 
+# Functional ECO on the routed block
+-include flow/eco.mk
+
 # Protocol models
 -include model/model.mk
 
@@ -133,17 +138,23 @@ $(EQUIV_DIR)/pass: $(STAMPS)/equiv.hash
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
-# Sign-off groups of CI, then the flow through global placement
-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
+# Sign-off groups of CI for both revisions, then the flow through global placement and the
+# patched RTL's synthesis and equivalence
+CI_GROUPS := lock,design,bench,mutants,coverage
+ci: eco-rtl
+	signoff run signoff/$(TOP).toml --only $(CI_GROUPS)
+	signoff run signoff/$(TOP)_eco.toml --only $(CI_GROUPS)
 	$(MAKE) ci-flow
 
-ci-flow: synth place equiv early check-floorplan
+ci-flow: synth place equiv early check-floorplan eco-equiv
 
-# The whole block to GDS, the project's own checks, then every sign-off check
+# Both revisions to GDS, the project's own checks, then every sign-off check of each, with
+# the main figures recorded in runs/signoff.csv
+RECORD ?= --record
 .PHONY: signoff
-signoff: gds checks netlist-sims check-handoff check-handoff-broken
-	signoff run signoff/$(TOP).toml
+signoff: gds checks netlist-sims check-handoff check-handoff-broken eco eco-checks
+	signoff run signoff/$(TOP).toml $(RECORD)
+	signoff run signoff/$(TOP)_eco.toml $(RECORD)
 
 clean:
 	rm -rf $(BUILD)

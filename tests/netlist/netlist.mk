@@ -1,6 +1,6 @@
 # Gate-level simulations of the routed netlist
 
-NETSIM_DIR := build/netlist
+NETSIM_DIR := $(BUILD)/netlist
 FINAL_NETLIST := $(BUILD)/final.v
 FINAL_CHAINS := $(BUILD)/scan_chains.txt
 NETSIM_CELLS := $(NETSIM_DIR)/cells.v

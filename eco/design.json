@@ -1,0 +1,101 @@
+{
+  "top": "hre",
+  "files": [
+    "build/hre_eco/rtl/hre_pkg.sv",
+    "build/hre_eco/rtl/hre.sv",
+    "build/hre_eco/rtl/hre_buffer_bank.sv",
+    "build/hre_eco/rtl/hre_clock_gate.sv",
+    "build/hre_eco/rtl/hre_counters.sv",
+    "build/hre_eco/rtl/hre_csr.sv",
+    "build/hre_eco/rtl/hre_header.sv",
+    "build/hre_eco/rtl/hre_payload_delay.sv",
+    "build/hre_eco/rtl/hre_range_merge.sv",
+    "build/hre_eco/rtl/hre_reset_sync.sv",
+    "build/hre_eco/rtl/hre_sni_queue.sv",
+    "build/hre_eco/rtl/hre_sram_256x256.sv",
+    "build/hre_eco/rtl/hre_sram_256x64.sv",
+    "build/hre_eco/rtl/hre_sram_64x256.sv",
+    "build/hre_eco/rtl/hre_sram_64x28.sv",
+    "build/hre_eco/rtl/hre_verdict.sv",
+    "build/hre_eco/rtl/hre_walker.sv",
+    "build/hre_eco/rtl/hre_write.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ctl_clk",
+      "period_ns": 2.352,
+      "target_ns": 2.352
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hre_tb",
+    "files": [
+      "tb/hre_ref_model.sv",
+      "tb/hre_traffic.sv",
+      "tb/hre_bench.sv",
+      "tb/hre_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=short",
+      "+test=cut",
+      "+test=busy",
+      "+test=resets",
+      "+test=limits",
+      "+test=walker",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=workload +seed=2",
+      "+test=resets +seed=3"
+    ],
+    "defines": [
+      "HRE_ECO_REVISION"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/hre_ref_model.sv",
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_64x256",
+    "fakeram7_64x28",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hre_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,84 @@
+# Functional ECO of hre
+
+# The ECO revision's own make runs set ECO_REVISION and see none of this
+ifndef ECO_REVISION
+
+ECO_BUILD := build/$(TOP)_eco
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_PATCHES := eco/range_merge.patch
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
+ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
+ECO_FINAL := $(addprefix $(ECO_BUILD)/final.,odb def v spef)
+ECO_LAYOUT_ENV := RESULTS_DIR=$(ECO_BUILD) ECO_FLAVOR=L
+
+# The ECO revision's own make runs: the base rules in the ECO's folder, with its layout
+# taken as built, so that they never start the base flow there
+ECO_MAKE = $(MAKE) ECO_REVISION=1 BUILD=$(ECO_BUILD) 'RTL_FILES=$(ECO_RTL_FILES)' \
+  $(foreach file,$(ECO_FINAL) $(ECO_BUILD)/final.gds $(ECO_BUILD)/scan_chains.txt,-o $(file))
+
+.PHONY: eco-rtl eco-synth eco-layout eco-gds eco-equiv eco-checks eco eco-signoff
+
+# Patched copy of the frozen RTL
+eco-rtl: $(ECO_RTL_FILES)
+$(ECO_RTL_FILES) &: $(RTL_FILES) $(ECO_PATCHES)
+	rm -rf $(ECO_BUILD)/rtl
+	mkdir -p $(ECO_BUILD)/rtl
+	cp $(RTL_FILES) $(ECO_BUILD)/rtl/
+	for patch in $(ECO_PATCHES); do patch --batch --forward -p1 -d $(ECO_BUILD) < $$patch || exit 1; done
+
+# Synthesis of the patched RTL, which sign-off proves the changed layout against. Its own
+# make run keeps the hash of its inputs, so that it is only redone when they change.
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(ECO_RTL_FILES) FORCE
+	$(MAKE) ECO_REVISION=1 BUILD=$(ECO_BUILD) 'RTL_FILES=$(ECO_RTL_FILES)' synth
+
+# The change on the routed base layout, then fill, the final views and the GDS
+eco-layout: $(ECO_FINAL)
+$(ECO_STAMPS)/eco.hash: private HASH_EXTRA = $(PNR_VERSION) $(ECO_LAYOUT_ENV)
+$(ECO_STAMPS)/eco.hash: $(BUILD)/final.odb $(SDC_FILES) flow/eco.tcl $(LAYOUT_COMMON) $(TREE_INPUTS) FORCE
+	$(update_hash)
+$(ECO_BUILD)/droute.odb $(ECO_BUILD)/droute.def &: $(ECO_STAMPS)/eco.hash
+	$(call need_tool,$(PNR_VERSION),the router)
+	ln -sfn $(abspath $(BUILD)/final.odb) $(ECO_BUILD)/base.odb
+	$(ECO_LAYOUT_ENV) $(PNR) -log $(ECO_BUILD)/eco.log flow/eco.tcl
+$(ECO_STAMPS)/finish.hash: private HASH_EXTRA = $(PNR_VERSION)
+$(ECO_STAMPS)/finish.hash: $(ECO_BUILD)/droute.odb $(SDC_FILES) flow/finish.tcl flow/report_shift.tcl \
+  $(LAYOUT_COMMON) $(TREE_INPUTS) FORCE
+	$(update_hash)
+$(ECO_FINAL) $(ECO_BUILD)/scan_chains.txt &: $(ECO_STAMPS)/finish.hash $(BUILD)/scan_chains.txt
+	$(call need_tool,$(PNR_VERSION),the router)
+	$(ECO_LAYOUT_ENV) $(PNR) -log $(ECO_BUILD)/finish.log flow/finish.tcl
+	REPORT_STAGE=final $(ECO_LAYOUT_ENV) $(PNR) -log $(ECO_BUILD)/final_shift.log flow/report_shift.tcl
+	cp $(BUILD)/scan_chains.txt $(ECO_BUILD)/scan_chains.txt
+
+eco-gds: $(ECO_BUILD)/final.gds
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(ECO_BUILD)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) --macro-lef $(MACRO_LEFS) --gds $(CELL_GDS) --top $(TOP) --out $@
+
+# Equivalence of the patched RTL's netlist with the patched RTL. The changed layout's netlist
+# is proved equal to that netlist by sign-off's equiv check, since the checker here gave no
+# answer on it (exit 2, no relation found between the registers).
+ECO_EQUIV_DIR := $(ECO_BUILD)/equiv
+eco-equiv: $(ECO_EQUIV_DIR)/pass
+$(ECO_STAMPS)/equiv.hash: private HASH_EXTRA = $(EQUIV_VERSION) $(SYNTH_VERSION)
+$(ECO_STAMPS)/equiv.hash: $(ECO_NETLIST) $(ECO_RTL_FILES) $(LIBS_SS) $(MACRO_LIBS) tools/equiv.tcl FORCE
+	$(update_hash)
+$(ECO_EQUIV_DIR)/pass: $(ECO_STAMPS)/equiv.hash
+	$(call need_tool,$(EQUIV_VERSION),equivalence)
+	rm -f $@
+	$(RUN_EQUIV) top=$(TOP) netlist=$(ECO_NETLIST) dir=$(ECO_EQUIV_DIR) stages=$(ECO_BUILD)/synth/stages \
+	  threads=$(THREADS) 'clocks=core_clk ctl_clk' constants=scan_en=0 remove=scan_out \
+	  'libs=$(LIBS_SS) $(MACRO_LIBS)' 'rtl=$(ECO_RTL_FILES)'
+	touch $@
+
+# The project's own checks of the ECO revision's layout and netlist
+eco-checks: $(ECO_FINAL) $(ECO_BUILD)/final.gds
+	$(ECO_MAKE) check-clocks check-vt netlist-sims check-handoff check-handoff-broken
+
+# The ECO revision from the routed base layout to its sign-off
+eco: eco-synth eco-gds eco-equiv
+eco-signoff: eco eco-checks
+	signoff run signoff/$(TOP)_eco.toml $(RECORD)
+
+endif
