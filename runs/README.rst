@@ -72,3 +72,12 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - 0
      - 0
      - 11,101
+   * - `007-context-count <007-context-count.rst>`_
+     - 039ca63 (copies, ``CONTEXTS`` 48, 56, 64)
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 7,850 / 8,144 / 8,217 (synthesis, 48 / 56 / 64 contexts)
