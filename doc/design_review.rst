@@ -4,15 +4,29 @@ Design review
 Before any design work the plan was reviewed against the requirements alone,
 by working concrete cases through it and recomputing its budgets. R1 to R8 are
 the faults found that way and R9 to R14 those of a second reading of the
-plan. Every one was fixed in the plan, and no requirement was eased. The last
-column names the testbench runs (``+test=NAME``), the protocol model checks
-(``make model`` and the fault that ``make model-faults`` must find) and the
-run records that cover each row.
+plan. Every one was fixed in the plan. R15 comes from working cases through
+the functional ECO in the same way, since the ECO changes the range update.
+The last column names the testbench runs (``+test=NAME``), the protocol model
+checks (``make model`` and the fault that ``make model-faults`` must find) and
+the run records that cover each row.
 
-Every testbench run named below passes on the RTL of commit 12795a3 in
-sign-off's bench check. Global routing reaches zero overflow (record
-003-clock-tree-and-route). The ECO has not yet been run, and no run at 48
-contexts was made at the top level.
+One requirement is not met by the current design. The throughput requirement
+(one beat per cycle plus one cycle per fragment) is missed by one pattern, a
+sustained run of short fragments that each need two edge-word reads, because
+the bank has one read port. The testbench's short run measured 93.39% of the
+allowance for it in the run recorded as Sign-off of the frozen RTL. The miss
+is an open item, listed in ``signoff/pending`` as
+``throughput_two_merge_reads``. Its fix, designed but not built, is a second
+read path, on which the buffer macros of even and odd index are read
+separately, so that both edge words of a fragment, which lie in macros of
+opposite parity, are read in one cycle (Spicebush-HRE specification, section
+Known deviation).
+
+Every testbench run named below for the base revision passes on the frozen
+RTL of commit 039ca63, in the bench check of the run recorded as Sign-off of
+the frozen RTL. Global routing reaches zero overflow on that layout (same
+record). The ECO cases of R15 and the ECO layout have no recorded run yet,
+and no testbench run at 48 contexts was made.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +63,7 @@ contexts was made at the top level.
        state macros, and later records take M2's result in the next cycle.
        SKIPPED records touch no state. The figure counts handshake records.
      -
-       - ``+test=short`` and ``+test=workload`` with ``FIGURE throughput_pct``
+       - ``+test=workload`` with ``FIGURE throughput_pct``, and ``+test=short``
        - ``make model`` pipeline_range check
    * - R3
      - Context 7 completes while ``sni_tready`` is held low for 2,000 cycles.
@@ -71,11 +85,12 @@ contexts was made at the top level.
      - Channels of 20 um, sized from the density bound in the
        specification (section Channel width).
      -
-       - the specification's derivation
-       - ``runs/001-first-placement.rst`` (estimated overflow at the channel
-         mouths while 512 read bits left each channel, fixed by the registered
-         first mux stage)
-       - zero global-route overflow, runs/003-clock-tree-and-route.rst
+       - the derivation in Spicebush-HRE specification, section Channel width
+       - run record First placement at 850 MHz (estimated overflow at the
+         channel mouths while 512 read bits left each channel, fixed by the
+         registered first mux stage)
+       - zero global-route overflow, run records Clock tree, routing and GDS
+         and Sign-off of the frozen RTL
    * - R5
      - Spare gates placed in the range-merge region drive nothing in the
        base revision, against the rule that every cell serves the function.
@@ -93,7 +108,8 @@ contexts was made at the top level.
      - minor
      - Both resets are asserted and released through two-flop synchronizers,
        every other register resets synchronously, clocks run during reset,
-       and the minimum reset lengths are derived in the specification.
+       and the minimum reset lengths are derived in Spicebush-HRE
+       specification, section Resets.
      - ``+test=resets``
    * - R7
      - With 48 contexts (12 buffer macros), ``rec_tid`` 48 maps onto context
@@ -103,9 +119,11 @@ contexts was made at the top level.
      - ``rec_tid`` at or above the number of contexts gets SKIPPED and stores
        nothing. An odd last macro stands alone with a channel of its own.
      -
-       - ``+test=limits`` at 64 contexts, where no index is out of range (not
-         yet passed)
-       - a run at 48 contexts not yet run
+       - none at 64 contexts. ``rec_tid`` has 6 bits and every index is a
+         context, so no index is out of range and the rule cannot be
+         exercised. ``+test=limits`` reports this and checks nothing for it,
+         and the gap is listed in Testbench, section What is not checked.
+       - a testbench run at 48 contexts, not made
    * - R8
      - A fragment's edge word is still in the write queue when the next
        fragment's merge read of the same word is issued, so the read returns
@@ -149,8 +167,7 @@ contexts was made at the top level.
        without a cut. A cut sends the walk request with the cut flag instead.
      -
        - ``make model`` message check, fault ``message_walk_at_header``
-       - ``+test=cut``, truncated completing fragment cut 40 beats later (not
-         yet passed)
+       - ``+test=cut``, truncated completing fragment cut 40 beats later
    * - R12
      - A record for an idle context records message length 1,000 in M2. The
        next record of the context, with message length 1,200 and range
@@ -184,6 +201,25 @@ contexts was made at the top level.
        channel and a lane. A merge read is made only when another byte of the
        edge word is held.
      -
-       - ``+test=workload`` and ``+test=short`` with ``FIGURE throughput_pct``
-       - the remaining pattern, fragments that need two merge reads, is given
-         in the specification
+       - ``+test=workload`` with ``FIGURE throughput_pct``, and ``+test=short``
+       - not covered for fragments that each need two merge reads, which miss
+         the requirement (93.39% in ``+test=short``, which checks only the
+         rate of one fragment every two cycles for them). The miss stands in
+         ``signoff/pending`` as ``throughput_two_merge_reads``.
+   * - R15
+     - ECO revision. Context 9 assembles ClientHello A (epoch 0, message
+       sequence 0, message length 1,000), then a cookie-restarted ClientHello
+       B (message sequence 1, message length 1,100) restarts it. A late
+       retransmission of a fragment of A follows. A length check made ahead
+       of rules 9 and 10, or against the recorded message whatever the
+       fragment's message, finds 1,000 against 1,100 and gives MALFORMED,
+       which drops B. A newer message with another length would likewise be
+       dropped instead of restarting the context.
+     - serious
+     - The check applies only to the same message. M2 turns the class to
+       malformed only when the fragment's (epoch, message sequence) equals
+       the loaded state's and the context is assembling, so A's fragment is
+       STALE by rule 9 and a newer message restarts by rule 10.
+     -
+       - ``+test=limits``, the ECO cases, run on both revisions (no recorded
+         run yet)

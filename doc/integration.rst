@@ -5,16 +5,17 @@ Spicebush-HRE integration notes
 and extracts their server names. The chip places four copies, one for each
 100 Gb/s pipe, each between its flow classifier on the west and the policy
 engine on the east. The behaviour at the ports is specified in
-``doc/interface.rst`` and the plan behind it in ``doc/specification.rst``.
-These notes give what you need to place, connect, clock, power and test the
-block.
+Spicebush-HRE interface and the plan behind it in Spicebush-HRE
+specification. These notes give what you need to place, connect, clock, power
+and test the block.
 
 Outline
 -------
 
 The block is a rectangle of 4:3 with its pins on three sides and nothing on
 the south edge. The outline was fixed at RTL freeze, with a die of 381.024 x
-285.660 um and the core from (2.160, 1.620) to (378.864, 284.040) um. Take the
+285.660 um and the core from (2.160, 1.620) to (378.864, 284.040) um (run
+record Second whole sign-off run and RTL freeze, commit 039ca63). Take the
 pin positions from the LEF of the hand-off.
 
 Signals use M1 to M7 inside the block. M8 and M9 carry only the supply mesh,
@@ -68,8 +69,28 @@ clock pins within 4 um of its middle. Each bus is placed in bit order. On the
 west edge the data and byte enables lie lowest, the handshake and
 ``rec_tid`` above them, and the ``vrd_`` ports highest, nearest the north
 row. The port budgets that the block was closed to, the time each port may
-use outside the block, are in the specification's table of port budgets.
-``vrd_`` has no ready, so the classifier's skid buffer must take every pulse.
+use outside the block, are in Spicebush-HRE specification, section Port
+budgets. ``vrd_`` has no ready, so the classifier's skid buffer must take
+every pulse.
+
+Contexts for the classifier
+---------------------------
+
+The classifier gives each flow a context index on ``rec_tid``. Once a
+context's message is COMPLETE, its index may go to another flow only after
+the release pulse on ``vrd_rel_``. Set the open bit (``rec_tuser`` on the
+first beat) on the first packet of a new flow, so that whatever the context
+held before is cleared. An open for a busy context is ignored, and the
+packet's records get BUSY while the context stays busy.
+
+A context that is idle takes a ClientHello fragment whether or not its packet
+carries an open. A context becomes idle after MALFORMED, after a record cut
+short that drops it and after a core reset, and the flow can then go on in
+the same context without a new open. Its next fragment starts the message
+again, and the message completes only if the fragments held before the drop
+arrive again, for example in a retransmission. In the ECO revision a
+fragment whose message length differs from the recorded one also drops the
+context with MALFORMED.
 
 Clocks
 ------
@@ -80,10 +101,10 @@ block's pins, because the block times the paths between them as ordinary
 single-cycle paths. ``csr_`` is timed on ``ctl_clk`` at the boundary, so
 drive and sample it on that clock. Both trees start at the pins in the north
 gap and are built to an insertion delay of at most 350 ps with skew within
-80 ps, so that the block balances with its neighbours. On the layout of
-record 003-clock-tree-and-route, ``core_clk`` has 305.8 ps of insertion at SS
-and 210.9 ps at FF, and ``ctl_clk`` 65.2 ps and 41.6 ps (the specification's
-Clocks section has the skews).
+80 ps, so that the block balances with its neighbours. On the frozen layout of
+commit 039ca63 (run record Sign-off of the frozen RTL), ``core_clk`` has
+291.4 ps of insertion and 41.3 ps of skew at SS, and 199.6 ps and 37.3 ps at
+FF. ``ctl_clk`` has 70.4 ps and 5.3 ps at SS.
 
 In shift mode both clocks run at 10 ns.
 
@@ -95,9 +116,10 @@ released at any time, since each goes through a two-flop synchronizer in its
 own domain, and the two may be used alone or together in any order. Keep both
 clocks running while either reset is low, and hold each reset for at least its
 minimum length (8 ``core_clk`` cycles and 4 ``ctl_clk`` cycles, derived in
-the specification). No port accepts a transfer while the logic behind it is
-in reset. What each reset clears, and when the ready outputs rise again, is
-on the interface page. In scan test, ``scan_mode`` = 1 makes the reset pins
+Spicebush-HRE specification, section Resets). No port accepts a transfer
+while the logic behind it is in reset. What each reset clears, and when the
+ready outputs rise again, is given in Spicebush-HRE interface, section Clocks
+and resets. In scan test, ``scan_mode`` = 1 makes the reset pins
 drive the registers' resets directly, without the synchronizers.
 
 Power
@@ -127,7 +149,8 @@ Scan
    * - chains
      - 8, ``scan_in[i]`` to ``scan_out[i]``
    * - length
-     - balanced, 1,648 to 1,649 flops a chain in the current stitch
+     - balanced, 1,827 and 1,828 flops a chain on the frozen layout of
+       commit 039ca63 (run record Sign-off of the frozen RTL)
    * - shift
      - 100 MHz on both clocks, ``scan_en`` = 1, ``scan_mode`` = 1
    * - capture
@@ -222,5 +245,7 @@ when both are refused.
 Two revisions are handed over. The base revision is the frozen design, and
 the ECO revision changes only the range-merge unit, so that a fragment whose
 message length differs from its context's recorded one, or that ends past it,
-drops the context with MALFORMED. Both have the same outline, pins, macros and clock
-tree, so either drops into the same place on the chip.
+drops the context with MALFORMED (rule 11 in Spicebush-HRE interface). Both
+have the same outline, pins, macros and clock tree, so either drops into the
+same place on the chip. Both read the same value in the ID register, so
+software cannot tell them apart from it.

@@ -43,8 +43,11 @@ A packet that was in progress on ``rec_`` when the reset asserted is lost, and
 the source must start again with a new packet. A packet in progress on
 ``sni_`` is cut without its last beat, and no release is given for it.
 ``rec_tready`` rises no later than the fourth ``core_clk`` edge after
-``core_rst_n`` rises. AXI4-Lite reads of the counters still work while only the
-core is in reset, and return zero.
+``core_rst_n`` rises. Two edges take the release through the synchronizer,
+or three when it comes too close to an edge for the first flop to take it,
+and one more edge loads the ready register. A release clear of an edge
+therefore raises ``rec_tready`` at the third edge. AXI4-Lite reads of the
+counters still work while only the core is in reset, and return zero.
 
 While the control domain is in reset, ``csr_awready``, ``csr_wready`` and
 ``csr_arready`` are low and ``csr_bvalid`` and ``csr_rvalid`` are low. A
@@ -57,10 +60,11 @@ rises, so a request offered in the first cycle after the reset ends is held
 by the master and taken no later than the fourth edge.
 
 With ``scan_mode`` high the reset pins bypass the synchronizers, so every
-release acts two edges of its clock earlier than in use, and ``rec_tready``
-rises no later than the second ``core_clk`` edge after ``core_rst_n`` rises
-while a request offered in the first cycle after ``ctl_rst_n`` rises is taken
-no later than the second ``ctl_clk`` edge.
+release acts two edges of its clock earlier than in use. ``rec_tready`` then
+rises at the first ``core_clk`` edge after ``core_rst_n`` rises, or at the
+second when the release comes too close to an edge, and a request offered in
+the first cycle after ``ctl_rst_n`` rises is taken no later than the second
+``ctl_clk`` edge.
 
 Ports
 -----
@@ -338,14 +342,23 @@ The verdict of a record is the first of these rules that applies:
 10. (epoch, message sequence) above the recorded pair: the context restarts
     with this message as in rule 8. COMPLETE if the fragment is the whole
     message, else RESTART.
-11. Same message: the fragment is clipped to the recorded message length
-    (bytes at or beyond it are dropped, and a message length in this header
-    that differs from the recorded one is ignored). STALE if nothing is left
-    or if every byte left is already held. RANGE_FULL if the fragment neither
-    overlaps nor touches any held range and eight ranges are already held.
-    Otherwise the fragment's range is merged with every held range that it
+11. Same message. In the ECO revision, a fragment whose message length
+    differs from the recorded one gets MALFORMED, and the context is dropped.
+    In the base revision the fragment is clipped to the recorded message
+    length instead (bytes at or beyond it are dropped, and the message length
+    in its header is ignored). In both revisions the fragment is then STALE
+    if nothing is left or if every byte left is already held, and RANGE_FULL
+    if it neither overlaps nor touches any held range and eight ranges are
+    already held. Otherwise its range is merged with every held range that it
     overlaps or touches, COMPLETE if the held bytes are then the whole
     message, else ACCEPT.
+
+The two revisions differ only in rule 11. In the ECO revision a fragment that
+ends past the recorded length needs no check of its own, because rule 7 keeps
+a fragment's end within its own message length, so such a fragment also has
+another message length. Rules 9 and 10 come before rule 11 in both revisions,
+so a late retransmission of an older ClientHello with another length is still
+STALE, and a newer one restarts the context.
 
 A context holds at most eight disjoint ranges, and two ranges that touch are
 always merged into one. A context is idle after reset, after an open, after
@@ -375,23 +388,34 @@ A record with any other verdict that is cut short changes nothing.
 Throughput
 ----------
 
-The record stream accepts one beat per cycle plus at most one cycle for each
-record, whatever the record sizes, except in a sustained run of fragments
-that each need two edge-word reads, which is taken at one fragment every two
-cycles. ``rec_tready`` falls only:
+The record stream must accept one beat per cycle plus at most one cycle for
+each record, whatever the record sizes. ``rec_tready`` falls only:
 
-- during a core reset and for at most four cycles after it;
+- during a core reset, and after it until it rises as given under Clocks and
+  resets;
 - for one cycle for each header after the first that completes in one beat,
   since the header unit completes one header per cycle;
 - for one cycle for each context-state write that meets the state read of a
   packet's first record, up to three cycles in a row (the first record reads
   the state only when its context is assembling);
 - while the payload delay is full because the write side is slower than the
-  input (``doc/specification.rst`` gives the patterns and their rates).
+  input (Spicebush-HRE specification, section Throughput, gives the patterns
+  and their rates).
 
 The figure of the sustained workload is 100 times (beats plus handshake
 records) over the cycles from the first beat offered to the last accepted,
 with the source always valid and ``sni_tready`` high. It must be at least 100.
+
+Known deviation
+~~~~~~~~~~~~~~~
+
+The current design, in both revisions, does not meet the requirement for one
+pattern. In a sustained run of records under 32 bytes whose fragments each
+need two edge-word reads (held bytes on both sides of the fragment, in two
+different words), the fragments are taken at one every two cycles, because
+the buffer bank has one read port. Spicebush-HRE specification (section
+Known deviation) gives the measured figure and the fix that is designed for
+it.
 
 Server names
 ------------
@@ -461,7 +485,8 @@ written.
      - ID
      - RO
      - 0x48524501
-     - block identifier and revision
+     - block identifier and revision, the same in the base and ECO
+       revisions
    * - 0x04
      - CONFIG
      - RO
@@ -514,12 +539,18 @@ Where requests meet
        completes first at the slave; a read whose address is taken in the
        same cycle as the write's returns the old value
    * - a counter event in the core cycle in which its clear takes effect
-     - the clear wins, and the counter is 0 after that cycle
+     - the clear wins, and the counter is 0 after that cycle. The clear takes
+       effect in the core cycle that starts at the ``ctl_clk`` edge at which
+       the CLEAR write is taken, the edge at which ``csr_bvalid`` rises.
    * - a limit write while records are in flight
      - the new limit applies to every header checked from one core cycle
        on; each header sees either the old or the new value, never a mix
    * - a fragment or open for a busy context
      - BUSY, nothing changes
+   * - a record sent for a busy context before its release pulse, whose
+       release comes while the record is on its way to its verdict
+     - the order is free. The record gets BUSY, or it is judged as for an
+       idle context if the release comes first.
    * - two fragments of one context in back-to-back records or packets
      - each sees the state that the one before it left, as if they were
        minutes apart

@@ -7,9 +7,9 @@ finished message to the policy engine. It is hardened as one flat block,
 ``hre``, in ASAP7 at 850 MHz, and the chip places four copies, one for each
 100 Gb/s pipe. What you see at the ports and registers, including the verdict
 codes and rules, the server name status and every register, is specified in
-``doc/interface.rst``. This page is the plan behind it: the pipeline cycle by
-cycle, the floorplan, the clocks, the power grid, scan, and the protocol
-models of the context state and its pipelines.
+Spicebush-HRE interface. This page is the plan behind it: the pipeline
+cycle by cycle, the floorplan, the clocks, the power grid, scan, and the
+protocol models of the context state and its pipelines.
 
 Figures that rest on the SRAM models are estimates, because the fakeram
 macros of the kit have a typical view only (0.7 V, 25 C, 218 ps clock to
@@ -94,20 +94,20 @@ Memories
 Word w of context c lives in buffer macro (c / 4 + w mod 4) mod M at address
 {w mod 4, c mod 4, w / 4}, where M is the number of buffer macros, a quarter
 of the number of contexts. A fragment's consecutive words therefore land in
-consecutive macros, which alternate in parity when M is even. Every macro is single-port
-without a byte mask, so a partial word is written by a merge read, a merge
-and a full write. The phases of the 64 contexts stay in flip-flops, so a core
-reset makes every context idle at once and no memory is ever read before it
-was written.
+consecutive macros, which alternate in parity when M is even. Every macro is
+single-port without a byte mask, so a partial word is written by a merge
+read, a merge and a full write. The phases of the 64 contexts stay in
+flip-flops, so a core reset makes every context idle at once and no memory is
+ever read before it was written.
 
 Pipeline
 --------
 
-The verdict codes and the rules that choose them are the interface page's,
-and ``hre_pkg`` names the codes ``VRD_ACCEPT`` to ``VRD_SKIPPED``. Cycles are
-counted from H, the cycle in which the beat that completes a record's header
-is accepted. P is the cycle of that header's pass through
-the header unit, H + 1 at best.
+The verdict codes and the rules that choose them are given in Spicebush-HRE
+interface, and ``hre_pkg`` names the codes ``VRD_ACCEPT`` to
+``VRD_SKIPPED``. Cycles are counted from H, the cycle in which the beat that
+completes a record's header is accepted. P is the cycle of that header's pass
+through the header unit, H + 1 at best.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +146,7 @@ beat before it, when its record is the second to fourth header of its beat,
 or when a packet's first record is held for the state port (up to three
 cycles, below). No beat is accepted in a cycle in which a first record may
 be held, so P is at most H + 6 and ``vrd_`` pulses at H + 9 at the latest,
-which is the verdict limit of the interface page.
+which is the verdict limit of Spicebush-HRE interface.
 
 Range update
 ~~~~~~~~~~~~
@@ -169,11 +169,11 @@ recorded message length is made in M2 with the forwarded length, since M1
 cannot know a length that the record ahead of it records in the same cycle.
 
 The three state macros are driven together with one address, and each has a
-single port. A write takes the port in the cycle after its record's M2, and only ACCEPT, RESTART and COMPLETE
-write. A packet's first record whose read meets a write waits one cycle, with
-``rec_tready`` low, and tries again. Up to three writes can follow one
-another, so the wait is up to three cycles. The protocol model found the
-three-cycle case (section Protocol models).
+single port. A write takes the port in the cycle after its record's M2, and
+only ACCEPT, RESTART and COMPLETE write. A packet's first record whose read
+meets a write waits one cycle, with ``rec_tready`` low, and tries again. Up
+to three writes can follow one another, so the wait is up to three cycles.
+The protocol model found the three-cycle case (section Protocol models).
 
 The phase of each context is held in flip-flops, looked up in M1 and updated
 after M2. M1 takes the same cycle's M2 result or a cut that drops the
@@ -280,17 +280,19 @@ ends in exactly one ``sni_`` packet and one release.
 Throughput
 ----------
 
-The record stream takes one beat a cycle plus at most one cycle for each
-record, with the one exception given below. The causes of ``rec_tready``
-falling, all of them, are these:
+The record stream must take one beat a cycle plus at most one cycle for each
+record, whatever the record sizes. Spicebush-HRE interface states this
+requirement and the figure that the sustained workload measures for it
+(section Throughput). These are all the causes of ``rec_tready`` falling:
 
 .. list-table::
    :header-rows: 1
 
    * - cause
      - cycles lost
-   * - core reset, and the first cycle after it
-     - the reset and one cycle
+   * - core reset
+     - the reset, then the cycles until ``rec_tready`` rises again, which
+       Spicebush-HRE interface gives (section Clocks and resets)
    * - a further header ending in a beat after the current one
      - one for each extra header, a cycle late because the ring of three
        beats takes one more beat first
@@ -310,25 +312,43 @@ cases:
   max(1, k) on the input side, which is still within the allowance;
 - fragments that each need two merge reads (held bytes on both sides, in two
   different words) are taken at one every two cycles, because merge reads
-  are one a cycle, and for records under 32 bytes that is below the
-  allowance (two cycles against 1.84 for 27-byte records that each fill a
-  gap across a word boundary, 92%);
+  are one a cycle, which for records under 32 bytes is below the allowance
+  (section Known deviation);
 - after a COMPLETE, intake waits until that message's last word write was
   presented, a few cycles.
 
-The second case is the one pattern that the design does not keep within one
-cycle per record. A second read path would need 256 more bits out of each
-channel, which the channel width derived below does not hold. The sustained
-workload measures the figure with ``FIGURE throughput_pct``, and the locked
-goal holds it at 100 or more.
+In the run recorded as Sign-off of the frozen RTL (commit 039ca63) the
+sustained workload gave ``FIGURE throughput_pct`` 111.69 and 115.97 in its
+two runs, and the locked goal holds it at 100 or more.
+
+Known deviation
+~~~~~~~~~~~~~~~
+
+The current design misses the throughput requirement for one pattern, a
+sustained run of records under 32 bytes whose fragments each need two
+edge-word reads, a merge read on each side. The bank has one read port, so
+such fragments are taken at one every two cycles. With 27-byte records back
+to back in one packet the allowance is 27 / 32 + 1 = 1.84 cycles a record,
+so one record every two cycles reaches 92% of it. The testbench's short run
+sends eight such records a packet, which allows 1.875 cycles a record, and
+measured 93.39% of the allowance (112 beats and 128 records in 257 cycles) in
+the run recorded as Sign-off of the frozen RTL, on commit 039ca63. The miss
+is an open item, listed in ``signoff/pending`` as
+``throughput_two_merge_reads``.
+
+The fix is designed but not built. It is a second read path, on which the
+buffer macros of even and odd index are read separately, so that both edge
+words of a fragment, which lie in macros of opposite parity, are read in one
+cycle. Both macros of a channel have the same parity, so each channel still
+sends 256 read bits out.
 
 Resets
 ------
 
 Each reset pin is synchronized by two flip-flops in its own domain, and every
 other register resets synchronously. What each reset clears, and what the
-ports show during and after it, is on the interface page. The minimum lengths
-are derived here.
+ports show during and after it, is given in Spicebush-HRE interface (section
+Clocks and resets). The minimum lengths are derived here.
 
 .. list-table::
    :header-rows: 1
@@ -414,12 +434,13 @@ With the planning figure the core needs (47,121.9 + 6,000) / 0.52 =
 102,157 um2, so 369.1 x 276.8 um at 4:3. The floorplan script repeats this
 sum on every netlist, from the cell area that the netlist reports, and rounds
 the width to whole sites (0.054 um) and the height to whole rows (0.27 um).
-The first synthesis gave 5,924 um2 of cells. The outline was fixed at RTL
-freeze (``runs/005-rtl-freeze.rst``): the frozen netlist has 8,217 um2 of
-cells, which gave a core of 376.704 x 282.420 um (52.02%) inside a die of
-381.024 x 285.660 um, with margins of 2.16 um at the sides and 1.62 um at the
-top and bottom. The layout settings now hold these areas, so a later netlist
-keeps the outline and the floorplan check reports its utilization.
+The outline was fixed at RTL freeze, from the netlist of the frozen commit
+039ca63, as the run record Second whole sign-off run and RTL freeze gives it.
+That netlist has 8,217 um2 of cells, which gave a core of 376.704 x 282.420
+um (52.02%) inside a die of 381.024 x 285.660 um, with margins of 2.16 um at
+the sides and 1.62 um at the top and bottom. The layout settings now hold
+these areas, so a later netlist keeps the outline and the floorplan check
+reports its utilization.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -539,21 +560,24 @@ Pins
    * - west
      - ``rec_``, ``vrd_``
      - 315
-     - M4, M6
+     - M4 (241), M6 (74)
      - across the band
    * - east
      - ``sni_``
      - 83
-     - M4, M6
+     - M4 (16), M6 (67)
      - across the band, facing the output slice
    * - north
      - ``csr_`` (98), clocks, resets, ``scan_`` (18)
      - 120
-     - M5, M7
+     - M5 (75), M7 (45)
      - the middle gap of the north row, clocks within 4 um of its middle
 
-Buses are placed in bit order. Signals route on M1 to M7, and M8 and M9 carry
-only the supply mesh.
+Buses are placed in bit order, and the pin placer chooses each pin's layer
+from the two of its side. The counts per layer are those of the frozen
+layout of commit 039ca63, on which the run recorded as Sign-off of the frozen
+RTL was made. Signals route on M1 to M7, and M8 and M9 carry only the supply
+mesh.
 
 Timing budgets
 --------------
@@ -568,9 +592,9 @@ The plan budgeted the read path, from a buffer macro through two mux stages
 to the walker's register, at about 60% of the cycle, 706 ps, of which the
 macro takes 218 ps (estimate). The first placement missed it by 729 ps,
 because synthesis merged the first stage across channels and 512 read bits
-left each channel (run record ``runs/001-first-placement.rst``). The
-registered first stage that the plan allows was then taken, and the read
-latency became three cycles.
+left each channel (run record First placement at 850 MHz, on the RTL as it
+stood shortly before commit 9e8952f). The registered first stage that the
+plan allows was then taken, and the read latency became three cycles.
 
 .. list-table::
    :header-rows: 1
@@ -637,8 +661,8 @@ state read path, from the macros beside the unit through the source mux into
 the loaded-state register, needs 218 ps (estimate) plus about 150 ps of mux
 and wire. The state macros' address and chip enable are decoded in P from the
 ring's context index and the phase flops, and need the macros' 50 ps setup
-(estimate). The ECO adds a length comparison to M2, which the region's lower
-density leaves room for.
+(estimate). The ECO revision adds a key and length comparison to M2 (section
+Functional ECO), which the region's lower density leaves room for.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -696,10 +720,12 @@ both clocks.
 
 The macro clock pins are taken off the nets before the tree is built. Each is
 then fed by a buffer of its own at the pin, on the tree net whose arrival
-suits it, so the macros land within 12 ps of the register mean. The tree
-buffers are BUFx12 to BUFx24 in SLVT, which took 30 to 40 ps off the
-insertion against LVT; they are about 1% of the cells. On the layout of record
-003-clock-tree-and-route the check script measured, without derates:
+suits it. The tree buffers are BUFx12 to BUFx24 in SLVT. In the runs of the
+record Clock tree, routing and GDS (commit b28d42c), the feeds at the pins
+brought the macros within 12 ps of the register mean, and SLVT took 30 to 40
+ps off the insertion against LVT. On the frozen layout of commit 039ca63
+(run record Sign-off of the frozen RTL), SLVT cells are 1.04% of the 70,681
+cells, and the project's clock check measured, without derates:
 
 .. list-table::
    :header-rows: 1
@@ -710,20 +736,20 @@ insertion against LVT; they are about 1% of the cells. On the layout of record
      - skew (ps)
    * - ``core_clk``
      - SS
-     - 305.8
-     - 40.5
+     - 291.4
+     - 41.3
    * - ``core_clk``
      - FF
-     - 210.9
-     - 34.4
+     - 199.6
+     - 37.3
    * - ``ctl_clk``
      - SS
-     - 65.2
-     - 5.0
+     - 70.4
+     - 5.3
    * - ``ctl_clk``
      - FF
-     - 41.6
-     - 2.9
+     - 44.8
+     - 4.4
 
 Power grid
 ----------
@@ -738,7 +764,9 @@ half a pitch from the VDD array, and every bump where an M8 and an M9 strap of
 its rail cross. The limit is 2% per rail, 14 mV of the 0.7 V typical supply,
 from the bump to the cells. The macros are taken at 3 mW for each 256x256
 macro and 1 mW for each other, all active, so 52 mW in all, and the cells at
-about 20 mW until the power check gives the workload's figure.
+about 20 mW. On the workload, the power check of the frozen layout gives
+116.5 mW, of which 16.0 mW lies outside the macros (run record Sign-off of the
+frozen RTL).
 
 A hand estimate shows where the drop goes. Over a buffer macro the load is
 1.07 uW/um2, 1.53 uA/um2 at 0.7 V, and the sheet resistances are taken from
@@ -768,15 +796,12 @@ and M9 assumed no better than M7).
      - 5.9 mV (0.8%)
 
 M7 straps at the bump pitch alone break the limit, so they are placed every
-6.25 um, with M5 straps of 0.216 um and M6 straps every 2.7 um. The grid
-analysis of the router on the placed design, with the 83 feed points of this
-bump model and SS Liberty at 0.2 activity, gave 1.80% on VDD and 1.68% on VSS
-with this grid, against 5.5% and 7.0% with the platform's own pitches
-(estimate, no clock tree yet). The worst points were the dense middle of the
-band and the two context-state macros. The hand estimate is lower because it
-leaves out the vias, the cells' own rails and the denser logic of the band,
-and because the analysis took 87.8 mW from SS Liberty, so sign-off's figure
-governs.
+6.25 um, with M5 straps of 0.216 um and M6 straps every 2.7 um. Sign-off's
+static IR check on the frozen layout of commit 039ca63, with the 83 feed
+points of this bump model and the macro loads above, gave 1.65% on VDD and
+1.80% on VSS (run record Sign-off of the frozen RTL). The hand estimate is
+lower because it leaves out the vias, the cells' own rails and the denser
+logic of the band, so sign-off's figure governs.
 
 Scan
 ----
@@ -787,19 +812,23 @@ ending on a ``core_clk`` flop near the north edge. A chain that passes from
 ``ctl_clk`` flops to ``core_clk`` flops has a lockup latch there. The macros
 are not in a chain. ``scan_en`` is also the clock gates' test enable, and
 ``scan_mode`` makes the reset pins drive the synchronous resets directly.
-The stitch of the frozen RTL makes eight chains of 1,827 to 1,828 flops, so
-one load takes 1,828 shift cycles, 18.3 us at 10 ns. ``make netlist-sims``
-flushes every chain of the routed netlist in the simulator.
+On the frozen layout of commit 039ca63 the stitch made eight chains of 1,827
+and 1,828 flops (run record Sign-off of the frozen RTL), so one load takes
+1,828 shift cycles, 18.3 us at 10 ns. ``make netlist-sims`` flushes every
+chain of the routed netlist in the simulator.
 
 Protocol models
 ---------------
 
 Two Murphi models check the per-context protocol and the two pipelines that
-read and write its state. They were written alongside the range-merge unit
-and follow the cycle decisions of its RTL. ``make model``
-generates, compiles and runs them and fails if either finds an error.
-``make model-faults`` runs each known fault and passes only if every one is
-found. Both run outside CI.
+read and write its state. They were committed after the first RTL of the
+range-merge unit (commit 48cd2e1, after 9e8952f), not before it, and they
+follow the cycle decisions of that RTL. ``make model`` generates, compiles
+and runs them and fails if either finds an error. ``make model-faults`` runs
+each known fault and passes only if every one is found. Both run outside CI.
+The figures below are from ``make model`` on the models of commit 48cd2e1,
+which the frozen commit 039ca63 keeps unchanged. No run record was written
+for them.
 
 .. list-table::
    :header-rows: 1
@@ -862,11 +891,9 @@ What the models leave out, to stay within five minutes each:
   up in M1 with forwarding;
 - the merge part has one word per context, so the open-word register, two
   words in one segment and the odd-macro case are left to the testbench;
-- three contexts take more than five minutes with the liveness check, so
-  they are not part of ``make model``. Run once without liveness, the range
-  part at three contexts found no error (2,242,124 states, 155 s), and the
-  merge part had found none in 17 million states when it was stopped after
-  15 minutes, which is not a pass.
+- the models are checked at two contexts, the smallest size at which
+  records of different contexts collide. A check at three contexts is not
+  part of ``make model``, and none is recorded.
 
 What had to be decided while writing them:
 
@@ -879,18 +906,21 @@ What had to be decided while writing them:
   cut, and a cut after COMPLETE goes through the walk queue, not straight to
   the name queue, else names leave out of completion order.
 - A release in the middle of a packet whose open was ignored lets the
-  packet's later records start a message. The interface page said that every
-  record of such a packet gets BUSY, which held only without a release.
+  packet's later records start a message. Spicebush-HRE interface said that
+  every record of such a packet gets BUSY, which held only without a
+  release.
 - The state for M2 is chosen by context, across packets, from M2's result,
   then the kept state, then the macros, and the clip is made in M2.
 - A packet's first record can be held for up to three cycles by state writes.
   The model found it with single-record packets for contexts 0, 1 and 1, one
   a cycle, the first two starting messages and the third completing context
   1, followed by a packet for context 0, whose pass waits for all three
-  writes. The interface page said one cycle.
+  writes. Spicebush-HRE interface said one cycle.
 
-Each fault below was put into the models and found. The failing traces are
-listed as testbench cases with the testbench's own runs.
+Each fault below was put into the models and found. The testbench runs that
+cover the findings are named in Design review. The three-cycle hold that
+``pipeline_read_beside_write`` stands for has no directed testbench case,
+which is an open testbench item.
 
 .. list-table::
    :header-rows: 1
@@ -923,3 +953,37 @@ listed as testbench cases with the testbench's own runs.
    * - ``pipeline_walk_before_writes``: the walk requested at the last
        segment
      - a walk of a byte that has not landed
+
+Functional ECO
+--------------
+
+The ECO revision changes one verdict rule. A fragment of the recorded message
+whose message length differs from the recorded one gets MALFORMED and drops
+the context, where the base revision clips the fragment to the recorded
+length (rule 11 in Spicebush-HRE interface). The pipeline and its cycles are
+the same in both revisions.
+
+The change is in M2 of the range-merge unit. The fragment class that the
+verdict rules read is turned to malformed when all of these hold:
+
+- the fragment's (epoch, message sequence) equals the loaded state's;
+- its message length differs from the loaded length;
+- the context is assembling on entry to M2.
+
+The first condition limits the check to the same message, so an older
+message is still STALE and a newer one still restarts. The third leaves an
+idle context to rule 8, because an idle context holds no message and its
+loaded state is left from an earlier message or was not read at all. A
+malformed class already leads to the MALFORMED verdict, the drop and its
+count, so nothing after M2 changes.
+
+The RTL change is a patch, ``eco/range_merge.patch``, which the build applies
+to a copy of the frozen RTL, so the frozen RTL and scripts still rebuild the
+base revision. The layout change is a script on the routed base layout. It
+adds the comparison cells, fed from the registers' outputs: 32 bit-equal
+cells on the key, 12 bit-differ cells on the length, their AND and OR trees,
+the phase terms and one gate that forms the new class bit. It then moves the
+verdict logic's loads of bit 0 of the class register to the new bit, places
+the added cells with every other cell locked, and routes the changed nets
+again. Macros, clock tree, pins and ports stay as they are, and no flop is
+added. The cell counts and the timing are given in the ECO's run record.
