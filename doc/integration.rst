@@ -200,8 +200,12 @@ is older than its DEF, it stops and names the file.
        corners
    * - ``hre_scan_chains.txt``
      - copy of the order of every scan chain
-   * - ``constraints/hre_func.sdc``, ``constraints/hre_shift.sdc``
-     - the SDC of each mode, which stays in ``constraints/``
+   * - ``hre_func.sdc``, ``hre_shift.sdc``
+     - constraints of the functional and the scan shift mode, written by the
+       timer from the final layout
+   * - ``hre_pins.csv``
+     - pin order, with the direction, side, layer and position of every
+       signal pin
 
 Each timing view is written in a session that loads only its own corner's
 cell libraries, the extracted parasitics and the functional constraints. A
@@ -218,7 +222,7 @@ Note what the views leave out:
 - Scan shift and the reset bypass are not modelled. ``scan_en`` and
   ``scan_mode`` are held at 0 and have no arcs, while ``scan_in`` and
   ``scan_out`` keep the arcs of the first and last flop of each chain. Time
-  shift mode on the netlist and parasitics with ``constraints/hre_shift.sdc``.
+  shift mode on the netlist and parasitics with ``hre_shift.sdc``.
 - The reset pins have setup arcs only, since the constraints have no hold
   check on them.
 - The delay arcs carry no on-chip variation derate, so your own
@@ -231,16 +235,53 @@ Note what the views leave out:
 - The area of the Liberty cell is the block's cell area, not the die. Take
   the size from the LEF.
 
-``make check-handoff`` reads the three views and checks them against the
-ports of ``rtl/hre.sv``, the routed netlist, the die of the final DEF and the
-ports that the layout times. It fails on a missing port or supply pin, a size
-that differs from the die, a signal layer that is not blocked, a timed
-interface port without its arcs in a view, and a fast view whose
-clock-to-output or minimum period is not below the slow view's. It also
-prints the clock-to-output, setup and hold of a few ports in both views.
-``make check-handoff-broken`` runs the same check on an abstract without the
-``rec_tready`` pin and on the slow view given as the fast one, and passes only
-when both are refused.
+Each SDC is written in a session of its own, which loads the final database
+with its parasitics at both corners and reads the mode's file from
+``constraints/`` as the flow does once the clock tree is built. The timer then
+writes the constraints out, so the file holds plain values and calls no
+procedure and names no path of this machine. Each port budget is counted from
+the clock arrival at the register nearest the mean arrival of its clock, and
+the file names that register's clock pin with ``-reference_pin``. The SDC
+therefore applies to the routed netlist and its parasitics, not to the timing
+views. Times are in ps and loads in fF, the units of the kit's libraries,
+because the file has no ``set_units``. The functional SDC holds ``scan_en``
+and ``scan_mode`` at 0, and the shift SDC holds both at 1. Read back on the
+final layout in place of the project's constraints, the functional SDC gave
+the same worst setup and hold slack at both corners.
+
+The SDC keeps ``set_driving_cell``, a BUFx4 of the slow RVT library on every
+input, because it records the drive that the block was closed against. It
+names the slow corner's library, which must be loaded to read the file. The
+timing views were written without it, so leave it out when you time the
+block against them. At the top, the real drivers take its place.
+
+``hre_pins.csv`` has one row for each signal pin, with the columns ``pin``,
+``direction``, ``side``, ``layer`` and ``position_um``. The side is the die
+edge nearest the centre of the pin. The position is the distance of that
+centre from the west end of the north and south edges, and from the south end
+of the east and west edges. Rows are grouped by side (north, east, south,
+west) and run along each side in rising position. VDD and VSS are left out,
+because they are the M9 straps of the LEF.
+
+``make check-handoff`` reads the abstract, the timing views, the SDC files
+and the pin order and checks them against the ports of ``rtl/hre.sv``, the
+routed netlist, the die of the final DEF and the ports that the layout times.
+It fails on a missing port or supply pin, a size that differs from the die, a
+signal layer that is not blocked, a timed interface port without its arcs in
+a view, and a fast view whose clock-to-output or minimum period is not below
+the slow view's. Each SDC must create ``core_clk`` and ``ctl_clk`` on their
+own ports with the periods of its mode, give every interface and scan port a
+max and a min delay from its clock, with the specification's port budgets as
+the max delays of the ``rec_``, ``vrd_``, ``sni_`` and ``csr_`` ports, and
+hold nothing but SDC commands. The pin order must list every port bit of
+``rtl/hre.sv`` exactly once, with its direction, on the side given in the
+table of ports and sides, on a layer of its LEF pin and in order along its
+side. The check also prints the clock-to-output, setup and hold of a few
+ports in both views. ``make check-handoff-broken`` runs the same check on an
+abstract without the ``rec_tready`` pin, on the slow view given as the fast
+one, on functional constraints without the ``ctl_clk`` clock and on a pin
+order with ``sni_tready`` moved to the west side. It passes only when each of
+the four is refused with its own message.
 
 Two revisions are handed over. The base revision is the frozen design, and
 the ECO revision changes only the range-merge unit, so that a fragment whose

@@ -3,6 +3,8 @@
 
 import argparse
 import bisect
+import csv
+import os
 import re
 import sys
 
@@ -11,6 +13,33 @@ PORT_CLOCKS = {"rec_": "core_clk", "vrd_": "core_clk", "sni_": "core_clk", "csr_
 
 # Supply pins and their use in the abstract
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+
+# Clock periods of each mode, in ns
+MODE_PERIODS = {"func": {"core_clk": 1.176, "ctl_clk": 2.352}, "shift": {"core_clk": 10.0, "ctl_clk": 10.0}}
+
+# Time outside the block of each interface, in ns
+PORT_BUDGETS = {"rec_": 0.470, "vrd_": 0.470, "sni_": 0.590, "csr_": 1.060}
+
+# Clock of the ports that the constraints time, scan included
+SDC_PORT_CLOCKS = dict(PORT_CLOCKS, scan_="core_clk")
+
+# Side of the die of each port, by name or prefix
+PIN_SIDES = {"rec_": "west", "vrd_": "west", "sni_": "east", "csr_": "north", "scan_": "north",
+             "core_clk": "north", "ctl_clk": "north", "core_rst_n": "north", "ctl_rst_n": "north"}
+
+# Commands that a written SDC may hold, and the object queries inside them
+SDC_COMMANDS = {
+    "current_design", "set_units", "create_clock", "create_generated_clock", "set_clock_groups",
+    "set_clock_uncertainty", "set_clock_latency", "set_clock_transition", "set_propagated_clock",
+    "set_input_delay", "set_output_delay", "set_max_delay", "set_min_delay", "set_false_path",
+    "set_multicycle_path", "set_disable_timing", "set_case_analysis", "set_logic_zero", "set_logic_one",
+    "set_timing_derate", "set_load", "set_driving_cell", "set_input_transition", "set_max_transition",
+    "set_max_capacitance", "set_max_fanout", "set_max_area", "set_operating_conditions",
+    "set_wire_load_model", "set_wire_load_mode", "set_port_fanout_number", "group_path",
+}
+SDC_QUERIES = {"get_ports", "get_pins", "get_clocks", "get_cells", "get_nets", "get_lib_cells", "get_lib_pins",
+               "list", "all_inputs", "all_outputs", "all_clocks", "all_registers"}
+TIME_UNITS = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0, "us": 1e3}
 
 
 class Group:
@@ -135,6 +164,7 @@ class TimingView:
         self.path = path
         library = read_liberty(path)
         self.library = library.args[0]
+        self.time_unit = library.attributes.get("time_unit")
         templates = {group.args[0]: group for group in library.find("lu_table_template")}
         cells = library.find("cell")
         if [cell.args[0] for cell in cells] != [top]:
@@ -321,6 +351,230 @@ def read_timed_ports(path):
     return timed
 
 
+def sdc_words(command):
+    """Words of one Tcl command, with bracketed and braced words kept whole."""
+    words = []
+    word = ""
+    depth = 0
+    for character in command:
+        if character in "[{":
+            depth += 1
+        elif character in "]}":
+            depth -= 1
+        if character.isspace() and depth == 0:
+            if word:
+                words.append(word)
+            word = ""
+        else:
+            word += character
+    if depth != 0:
+        raise ValueError(f"unbalanced brackets in {command[:60]!r}")
+    if word:
+        words.append(word)
+    return words
+
+
+def queried(word, query):
+    """Names that a word asks for with one kind of query, such as get_ports."""
+    names = []
+    for braced, bare in re.findall(rf"\[{query}\s+(?:\{{([^}}]*)\}}|([^\]\s]+))\s*\]", word):
+        names.extend((braced or bare).split())
+    return names
+
+
+def read_sdc(path):
+    """Commands of a written SDC as (line, words), joined across continued lines."""
+    with open(path) as file:
+        text = file.read().replace("\\\n", " ")
+    commands = []
+    for number, line in enumerate(text.split("\n"), 1):
+        line = line.strip()
+        if line and not line.startswith("#"):
+            commands.append((number, sdc_words(line)))
+    return commands
+
+
+def time_scale(text):
+    """Nanoseconds in one unit given as '1ps', 'ps' or '10ns'."""
+    found = re.fullmatch(r"\s*(\d*\.?\d*)\s*(fs|ps|ns|us)\s*", text)
+    if not found:
+        raise ValueError(f"unknown time unit {text!r}")
+    return float(found.group(1) or 1) * TIME_UNITS[found.group(2)]
+
+
+def check_sdc(mode, path, ports, default_unit, fail):
+    """Clocks of the mode and delays on every timed port of a hand-off SDC."""
+    label = f"SDC {mode}"
+    if not os.path.isfile(path):
+        fail(f"{label}: {path} is missing")
+        return
+    print(f"check: reading the {mode} constraints {path}")
+    faults = []
+
+    def fault(message):
+        faults.append(message)
+        fail(f"{label}: {message}")
+
+    unit = default_unit
+    clocks = {}
+    delays = {}
+    for number, words in read_sdc(path):
+        command = words[0]
+        if command not in SDC_COMMANDS:
+            fault(f"line {number} runs {command}, which is no SDC command")
+            continue
+        line = " ".join(words)
+        if re.search(r"(?:^|[\s{\[\"])/\w", line):
+            fault(f"line {number} names a path of this machine")
+        for name in re.findall(r"\[(\S+)", re.sub(r"\{[^{}]*\}", "{}", line)):
+            if name not in SDC_QUERIES:
+                fault(f"line {number} calls {name}, which is no SDC query")
+        if "$" in re.sub(r"\{[^{}]*\}", "{}", line):
+            fault(f"line {number} reads a Tcl variable")
+        if command == "set_units" and "-time" in words:
+            unit = time_scale(words[words.index("-time") + 1])
+        elif command == "create_clock":
+            name = words[words.index("-name") + 1] if "-name" in words else None
+            period = float(words[words.index("-period") + 1]) if "-period" in words else None
+            sources = [name for word in words for name in queried(word, "get_ports")]
+            clocks.setdefault(name, []).append((period, sources))
+        elif command in ("set_input_delay", "set_output_delay"):
+            kind = command.split("_")[1]
+            clock = None
+            value = None
+            targets = []
+            sides = []
+            position = 1
+            while position < len(words):
+                word = words[position]
+                if word in ("-clock", "-reference_pin"):
+                    if word == "-clock":
+                        clock = (queried(words[position + 1], "get_clocks") or [words[position + 1]])[0]
+                    position += 1
+                elif word in ("-max", "-min"):
+                    sides.append(word[1:])
+                elif word.startswith("-"):
+                    pass
+                elif re.fullmatch(r"-?\d+(?:\.\d*)?(?:e-?\d+)?", word):
+                    value = float(word)
+                else:
+                    targets.extend(queried(word, "get_ports"))
+                position += 1
+            if value is None or not targets:
+                fault(f"line {number}: {command} without a value or ports")
+                continue
+            for name in targets:
+                for side in sides or ["max", "min"]:
+                    delays.setdefault((name, kind, side), []).append((clock, value))
+    if unit is None:
+        fault("no time unit, neither set_units nor the timing view's")
+        return
+    print(f"check: {path} counts time in units of {unit * 1000:g} ps")
+
+    # Clocks of the mode
+    for name, period in MODE_PERIODS[mode].items():
+        found = clocks.get(name, [])
+        expected = period / unit
+        if not found:
+            fault(f"no create_clock of {name}")
+        elif len(found) > 1:
+            fault(f"{name} is created {len(found)} times")
+        elif found[0][0] is None or abs(found[0][0] - expected) > 0.5e-3 / unit:
+            fault(f"{name} has a period of {found[0][0]}, expected {expected:g} ({period:g} ns)")
+        elif found[0][1] != [name]:
+            fault(f"{name} is created on {found[0][1]}, expected the port {name}")
+    for name in sorted(set(clocks) - set(MODE_PERIODS[mode]), key=str):
+        fault(f"clock {name} is not a clock of the mode")
+
+    # Delays on the interface ports
+    timed = 0
+    for name, direction in sorted(ports.items()):
+        prefix = next((prefix for prefix in SDC_PORT_CLOCKS if name.startswith(prefix)), None)
+        if prefix is None:
+            continue
+        kind = "input" if direction == "input" else "output"
+        other = "output" if kind == "input" else "input"
+        timed += 1
+        for side in ("max", "min"):
+            found = delays.get((name, kind, side), [])
+            if not found:
+                fault(f"{name} has no {side} {kind} delay")
+                continue
+            if [clock for clock, _ in found] != [SDC_PORT_CLOCKS[prefix]]:
+                fault(f"{name} has its {side} {kind} delay from {[clock for clock, _ in found]}, "
+                      f"expected {SDC_PORT_CLOCKS[prefix]} alone")
+            budget = PORT_BUDGETS.get(prefix)
+            if side == "max" and budget is not None and abs(found[0][1] * unit - budget) > 0.5e-3:
+                fault(f"{name} has a max {kind} delay of {found[0][1] * unit:.3f} ns, expected {budget:.3f} ns")
+            if (name, other, side) in delays:
+                fault(f"{name} is an {kind} and has an {other} delay")
+    if not faults:
+        periods = " and ".join(f"{name} {period / unit:g}" for name, period in MODE_PERIODS[mode].items())
+        print(f"PASS {label}: clocks {periods} in the file's units, input and output delays on all "
+              f"{timed} interface and scan port bits")
+
+
+def check_pins(path, ports, lef_pins, die, fail):
+    """Every port exactly once in the pin order, on its planned side, in order along each side."""
+    if not os.path.isfile(path):
+        fail(f"pins: {path} is missing")
+        return
+    print(f"check: reading the pin order {path}")
+    faults = []
+
+    def fault(message):
+        faults.append(message)
+        fail(f"pins: {message}")
+
+    lengths = {"north": die[0], "south": die[0], "east": die[1], "west": die[1]}
+    seen = {}
+    last = {}
+    counts = {side: 0 for side in lengths}
+    with open(path, newline="") as file:
+        rows = list(csv.reader(file))
+    if not rows or rows[0] != ["pin", "direction", "side", "layer", "position_um"]:
+        fault(f"{path} does not start with the header pin,direction,side,layer,position_um")
+        return
+    for number, row in enumerate(rows[1:], 2):
+        try:
+            name, direction, side, layer, position = row
+            position = float(position)
+        except ValueError:
+            fault(f"line {number}: unparsed row {','.join(row)!r}")
+            continue
+        if side not in lengths or direction not in ("input", "output") or not re.fullmatch(r"M\d+", layer):
+            fault(f"line {number}: unparsed row {','.join(row)!r}")
+            continue
+        if name in seen:
+            fault(f"{name} is listed on lines {seen[name]} and {number}")
+            continue
+        seen[name] = number
+        counts[side] += 1
+        if name not in ports:
+            fault(f"{name} is not a port of the RTL")
+            continue
+        if direction != ports[name]:
+            fault(f"{name} is listed as {direction}, the RTL has an {ports[name]}")
+        planned = next((value for key, value in PIN_SIDES.items() if name.startswith(key)), None)
+        if planned is None:
+            fault(f"{name} has no planned side")
+        elif side != planned:
+            fault(f"{name} is on the {side} side, planned {planned}")
+        if name in lef_pins and layer not in lef_pins[name]["layers"]:
+            fault(f"{name} is listed on {layer}, the abstract has it on {' '.join(sorted(lef_pins[name]['layers']))}")
+        if not 0 <= position <= lengths[side]:
+            fault(f"{name} at {position:.3f} um lies beyond the {side} side's {lengths[side]:.3f} um")
+        if side in last and position < last[side][1]:
+            fault(f"{name} at {position:.3f} um is listed after {last[side][0]} at {last[side][1]:.3f} um "
+                  f"on the {side} side")
+        last[side] = (name, position)
+    for name in sorted(set(ports) - set(seen)):
+        fault(f"port {name} missing")
+    if not faults:
+        print(f"PASS pins: all {len(ports)} port bits once, on their planned sides, in order "
+              f"({', '.join(f'{side} {count}' for side, count in counts.items())})")
+
+
 def bus_ranges(names):
     """Short form of a list of port bits, with runs of a bus as NAME[LOW:HIGH]."""
     buses = {}
@@ -368,6 +622,8 @@ def main():
     parser.add_argument("--blocked-layers", nargs="+", default=[], help="layers the abstract must block over the die")
     parser.add_argument("--load", type=float, default=4.0, help="output load for the reported arcs, fF")
     parser.add_argument("--ports", nargs="*", default=[], help="ports whose arcs are reported")
+    parser.add_argument("--sdc", nargs="+", default=[], metavar="MODE=FILE", help="hand-off SDC of each mode")
+    parser.add_argument("--pins", required=True, help="pin order of the final layout")
     args = parser.parse_args()
     faults = []
 
@@ -500,6 +756,23 @@ def main():
             fail(f"fast view: minimum period of {clock} {fast:.1f} ps is not below the slow view's {slow:.1f} ps")
         else:
             print(f"PASS fast view: minimum period of {clock} {fast:.1f} ps, below the slow view's {slow:.1f} ps")
+
+    # Constraints of each mode, with the timing views' unit where the file sets none
+    files = {}
+    for entry in args.sdc:
+        mode, _, path = entry.partition("=")
+        if mode not in MODE_PERIODS or not path:
+            fail(f"SDC: {entry} names no mode of {' '.join(MODE_PERIODS)}")
+        files[mode] = path
+    unit = time_scale(views["slow"].time_unit) if views["slow"].time_unit else None
+    for mode in MODE_PERIODS:
+        if mode in files:
+            check_sdc(mode, files[mode], ports, unit, fail)
+        else:
+            fail(f"SDC {mode}: no file given")
+
+    # Pin order
+    check_pins(args.pins, ports, pins, (width, height), fail)
 
     # Example arcs
     if args.ports:

@@ -16,6 +16,73 @@ if {$view eq "abstract"} {
   write_abstract_lef -edge_detail 0 $views/$top.lef
   write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $views/$top.v
   puts "handoff: wrote the abstract and the netlist of $top"
+
+  # Find the side and position of every signal pin
+  # A pin lies on the die edge nearest its shape's centre. Positions run west to east on
+  # the north and south edges and south to north on the east and west edges.
+  set block [ord::get_db_block]
+  set scale [expr {double([$block getDefUnits])}]
+  set die [$block getDieArea]
+  set rows {}
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set name [$term getName]
+    set boxes {}
+    foreach pin [$term getBPins] {
+      lappend boxes {*}[$pin getBoxes]
+    }
+    if {[llength $boxes] != 1} {
+      error "handoff: pin $name has [llength $boxes] shapes, expected one"
+    }
+    set box [lindex $boxes 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 - [$die yMin]}]
+    set edges [list north [expr {[$die dy] - $y}] $x east [expr {[$die dx] - $x}] $y south $y $x west $x $y]
+    set nearest {}
+    foreach {side distance along} $edges {
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $side $distance $along]
+      }
+    }
+    lassign $nearest side distance along
+    set position [expr {$along / $scale}]
+    lappend rows [list [lsearch {north east south west} $side] $position $name \
+      [string tolower [$term getIoType]] $side [[$box getTechLayer] getName]]
+  }
+
+  # Write the pin order, side by side
+  set stream [open $views/${top}_pins.csv w]
+  puts $stream "pin,direction,side,layer,position_um"
+  set counts [dict create north 0 east 0 south 0 west 0]
+  foreach row [lsort -integer -index 0 [lsort -real -index 1 [lsort -dictionary -index 2 $rows]]] {
+    lassign $row order position name direction side layer
+    puts $stream [format "%s,%s,%s,%s,%.3f" $name $direction $side $layer $position]
+    dict incr counts $side
+  }
+  close $stream
+  puts "handoff: wrote the order of [llength $rows] pins of $top, by side: $counts"
+  exit
+}
+
+# Constraints of one mode, as the flow reads them on the final layout
+# The timer writes them out, so that the port budgets that the helper procedures place
+# at the mean clock arrival name a register's clock pin and no helper or path.
+if {$view in {func shift}} {
+  load_stage_corners final
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/final.spef
+  }
+  set top [[ord::get_db_block] getName]
+  set ::clock_tree_built 1
+  read_constraints $view
+
+  # Hold scan shift off again in the functional mode, since read_constraints frees it for repair
+  if {$view eq "func"} {
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  }
+
+  write_sdc -no_timestamp $views/${top}_$view.sdc
+  puts "handoff: wrote the $view constraints of $top"
   exit
 }
 

@@ -141,7 +141,7 @@ CHECK_CLOCKS = CHECK_DEF=$(1) CHECK_SPEF=$(BUILD)/final.spef CHECK_CORNER=$(2) \
   CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
   $(PNR) -log $(3) flow/check_clocks.tcl
 .PHONY: check-clocks check-vt check-utilization checks
-check-clocks: $(BUILD)/final.def $(BUILD)/final.spef
+check-clocks: $(BUILD)/final.def $(BUILD)/final.spef $(LAYOUT_COMMON) $(TREE_INPUTS)
 	$(call need_tool,$(PNR_VERSION),the router)
 	$(call CHECK_CLOCKS,$(BUILD)/final.def,slow,$(BUILD)/check_clocks_slow.log)
 	$(call CHECK_CLOCKS,$(BUILD)/final.def,fast,$(BUILD)/check_clocks_fast.log)
