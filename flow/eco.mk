@@ -18,13 +18,20 @@ ECO_MAKE = $(MAKE) ECO_REVISION=1 BUILD=$(ECO_BUILD) 'RTL_FILES=$(ECO_RTL_FILES)
 
 .PHONY: eco-rtl eco-synth eco-layout eco-gds eco-equiv eco-checks eco eco-signoff
 
-# Patched copy of the frozen RTL
-eco-rtl: $(ECO_RTL_FILES)
-$(ECO_RTL_FILES) &: $(RTL_FILES) $(ECO_PATCHES)
-	rm -rf $(ECO_BUILD)/rtl
-	mkdir -p $(ECO_BUILD)/rtl
-	cp $(RTL_FILES) $(ECO_BUILD)/rtl/
-	for patch in $(ECO_PATCHES); do patch --batch --forward -p1 -d $(ECO_BUILD) < $$patch || exit 1; done
+# Patched copy of the frozen RTL. It is made afresh on every call and a file is only
+# replaced when its content differs, so that an edited copy never survives and the
+# stages after it see no change in dates alone.
+ECO_STAGING := $(ECO_BUILD)/staging
+eco-rtl:
+	rm -rf $(ECO_STAGING)
+	mkdir -p $(ECO_STAGING)/rtl $(ECO_BUILD)/rtl
+	cp $(RTL_FILES) $(ECO_STAGING)/rtl/
+	for patch in $(ECO_PATCHES); do patch --batch --forward --quiet -p1 -d $(ECO_STAGING) < $$patch || exit 1; done
+	for file in $(ECO_STAGING)/rtl/*.sv; do \
+	  cmp -s $$file $(ECO_BUILD)/rtl/$${file##*/} || cp $$file $(ECO_BUILD)/rtl/; done
+	for file in $(ECO_BUILD)/rtl/*.sv; do \
+	  test -f $(ECO_STAGING)/rtl/$${file##*/} || rm $$file; done
+$(ECO_RTL_FILES): eco-rtl ;
 
 # Synthesis of the patched RTL, which sign-off proves the changed layout against. Its own
 # make run keeps the hash of its inputs, so that it is only redone when they change.
