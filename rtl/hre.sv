@@ -127,11 +127,11 @@ module hre
   logic [1:0][CTX_W-1:0] wr_ctx;
   logic [1:0][WORD_W-1:0] wr_word;
   logic [1:0][255:0] wr_data;
-  logic mrd_valid;
-  logic [CTX_W-1:0] mrd_ctx;
-  logic [WORD_W-1:0] mrd_word;
-  logic [255:0] mrd_data;
-  logic mrd_data_valid;
+  logic [1:0] mrd_valid;
+  logic [1:0][CTX_W-1:0] mrd_ctx;
+  logic [1:0][WORD_W-1:0] mrd_word;
+  logic [1:0][255:0] mrd_data;
+  logic [1:0] mrd_data_valid;
   logic walk_valid;
   logic [CTX_W-1:0] walk_ctx;
   logic [LEN_W-1:0] walk_len;

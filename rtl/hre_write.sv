@@ -28,11 +28,11 @@ module hre_write
   output logic [1:0][WORD_W-1:0] wr_word,
   output logic [1:0][255:0] wr_data,
 
-  output logic mrd_valid,
-  output logic [CTX_W-1:0] mrd_ctx,
-  output logic [WORD_W-1:0] mrd_word,
-  input  logic [255:0] mrd_data,
-  input  logic mrd_data_valid,
+  output logic [1:0] mrd_valid,
+  output logic [1:0][CTX_W-1:0] mrd_ctx,
+  output logic [1:0][WORD_W-1:0] mrd_word,
+  input  logic [1:0][255:0] mrd_data,
+  input  logic [1:0] mrd_data_valid,
 
   output logic walk_valid,
   output logic [CTX_W-1:0] walk_ctx,
@@ -40,9 +40,10 @@ module hre_write
   output logic walk_cut
 );
 
-  // Size the queue for fragments that need two merge reads. Such an entry is held for
-  // 3 + BANK_READ_LATENCY cycles (push, read pick, request, read, write), so one fragment every two
-  // cycles keeps that many busy, and a segment is taken only with two more free.
+  // Size the queue for fragments that need two merge reads. Such a fragment holds two entries for
+  // 3 + BANK_READ_LATENCY cycles (push, read pick, request, read, write), and a segment is taken only
+  // with two entries free, so eight entries take four such fragments every seven cycles. That is
+  // within the allowance of a 27-byte record, the shortest that needs two reads.
   localparam int QUEUE = BANK_READ_LATENCY + 5;
   localparam int FREE_W = $clog2(QUEUE + 1);
   localparam int MACRO_W = $clog2(MACROS);
@@ -98,16 +99,17 @@ module hre_write
   logic [QUEUE-1:0] returned;
   logic [FREE_W-1:0] free_count;
 
-  // Bank requests
-  logic [QUEUE-1:0] read_candidate;
-  logic [QUEUE-1:0] read_pick;
-  logic [MACRO_W-1:0] read_macro;
+  // Bank requests, one merge read per macro parity
+  logic [1:0][QUEUE-1:0] read_candidate;
+  logic [1:0][QUEUE-1:0] read_pick;
+  logic [QUEUE-1:0][QUEUE-1:0] same_macro;
+  logic [1:0][QUEUE-1:0] read_blocked;
   logic [1:0][QUEUE-1:0] write_candidate;
   logic [1:0][QUEUE-1:0] write_pick;
   logic [QUEUE-1:0] written;
-  logic read_next;
-  logic [CTX_W-1:0] read_ctx;
-  logic [WORD_W-1:0] read_word;
+  logic [1:0] read_next;
+  logic [1:0][CTX_W-1:0] read_ctx;
+  logic [1:0][WORD_W-1:0] read_word;
   logic [1:0] write_next;
   logic [1:0][CTX_W-1:0] write_ctx;
   logic [1:0][WORD_W-1:0] write_word;
@@ -248,10 +250,10 @@ module hre_write
     end
   end
 
-  // Take the merge read data
+  // Take the merge read data from the path of the entry's macro parity
   always_comb begin
     for (int e = 0; e < QUEUE; e++) begin
-      returned[e] = mrd_data_valid && read_pipe[BANK_READ_LATENCY][e];
+      returned[e] = mrd_data_valid[queue_macro[e][0]] && read_pipe[BANK_READ_LATENCY][e];
       queue_enable[e] = allocate[0][e] || allocate[1][e] || coalesce[e][0] || coalesce[e][1] || returned[e];
     end
   end
@@ -269,6 +271,9 @@ module hre_write
     logic [MACRO_W-1:0] macro;
     logic [255:0] data;
     logic [31:0] mask;
+    logic [255:0] read_data;
+
+    assign read_data = macro[0] ? mrd_data[1] : mrd_data[0];
 
     always_ff @(posedge queue_clk[e]) begin
       if (allocate[0][e] || allocate[1][e]) begin
@@ -284,7 +289,7 @@ module hre_write
           end else if (coalesce[e][1] && push_mask[1][b]) begin
             data[8*b +: 8] <= push_data[1][8*b +: 8];
           end else if (returned[e] && !mask[b]) begin
-            data[8*b +: 8] <= mrd_data[8*b +: 8];
+            data[8*b +: 8] <= read_data[8*b +: 8];
           end
         end
         mask <= mask | (coalesce[e][0] ? push_mask[0] : '0) | (coalesce[e][1] ? push_mask[1] : '0);
@@ -326,42 +331,58 @@ module hre_write
             queue_read[e] <= (queue_read[e] || (coalesce[e][0] && push_read[0]) || (coalesce[e][1] && push_read[1]))
                              && ((queue_mask[e] | (coalesce[e][0] ? push_mask[0] : '0) | (coalesce[e][1] ? push_mask[1] : '0)) != '1);
           end
-          if (read_pick[e]) begin
+          if (read_pick[0][e] || read_pick[1][e]) begin
             queue_sent[e] <= 1'b1;
           end
         end
       end
-      read_pipe <= {read_pipe[BANK_READ_LATENCY-1:0], read_pick};
+      read_pipe <= {read_pipe[BANK_READ_LATENCY-1:0], read_pick[0] | read_pick[1]};
     end
   end
 
-  // Pick one merge read, then one write per lane to a macro other than the read's
+  // Pick one merge read per path, by macro parity, then one write per lane to a macro other than
+  // the read of its parity
+  always_comb begin
+    for (int path = 0; path < 2; path++) begin
+      for (int e = 0; e < QUEUE; e++) begin
+        read_candidate[path][e] = queue_valid[e] && queue_read[e] && !queue_sent[e] && (queue_macro[e][0] == path[0]);
+      end
+      read_pick[path] = '0;
+      for (int e = QUEUE - 1; e >= 0; e--) begin
+        if (read_candidate[path][e]) begin
+          read_pick[path] = QUEUE'(1) << e;
+        end
+      end
+      read_ctx[path] = '0;
+      read_word[path] = '0;
+      for (int e = 0; e < QUEUE; e++) begin
+        read_ctx[path] = read_ctx[path] | ({CTX_W{read_pick[path][e]}} & queue_ctx[e]);
+        read_word[path] = read_word[path] | ({WORD_W{read_pick[path][e]}} & queue_word[e]);
+      end
+      read_next[path] = read_pick[path] != '0;
+    end
+  end
+
+  // Compare the entries' macros from their registers, so that the write pick waits on the read pick
+  // through one AND-OR and not through a macro mux and a compare
   always_comb begin
     for (int e = 0; e < QUEUE; e++) begin
-      read_candidate[e] = queue_valid[e] && queue_read[e] && !queue_sent[e];
-    end
-    read_pick = '0;
-    for (int e = QUEUE - 1; e >= 0; e--) begin
-      if (read_candidate[e]) begin
-        read_pick = QUEUE'(1) << e;
+      for (int f = 0; f < QUEUE; f++) begin
+        same_macro[e][f] = queue_macro[e] == queue_macro[f];
       end
     end
-    read_macro = '0;
-    read_ctx = '0;
-    read_word = '0;
-    for (int e = 0; e < QUEUE; e++) begin
-      read_macro = read_macro | ({MACRO_W{read_pick[e]}} & queue_macro[e]);
-      read_ctx = read_ctx | ({CTX_W{read_pick[e]}} & queue_ctx[e]);
-      read_word = read_word | ({WORD_W{read_pick[e]}} & queue_word[e]);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int e = 0; e < QUEUE; e++) begin
+        read_blocked[lane][e] = (read_pick[lane] & same_macro[e]) != '0;
+      end
     end
-    read_next = read_pick != '0;
   end
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int e = 0; e < QUEUE; e++) begin
         write_candidate[lane][e] = queue_valid[e] && !queue_read[e] && !queue_sent[e] && (queue_macro[e][0] == lane[0])
-                                   && !coalesce[e][0] && !coalesce[e][1] && !(read_next && (queue_macro[e] == read_macro));
+                                   && !coalesce[e][0] && !coalesce[e][1] && !read_blocked[lane][e];
       end
       write_pick[lane] = '0;
       for (int e = QUEUE - 1; e >= 0; e--) begin
@@ -394,9 +415,11 @@ module hre_write
   end
 
   always_ff @(posedge core_clk) begin
-    if (read_next) begin
-      mrd_ctx <= read_ctx;
-      mrd_word <= read_word;
+    for (int path = 0; path < 2; path++) begin
+      if (read_next[path]) begin
+        mrd_ctx[path] <= read_ctx[path];
+        mrd_word[path] <= read_word[path];
+      end
     end
   end
 
