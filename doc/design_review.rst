@@ -10,21 +10,24 @@ The last column names the testbench runs (``+test=NAME``), the protocol model
 checks (``make model`` and the fault that ``make model-faults`` must find) and
 the run records that cover each row.
 
-One requirement is not met by the current design. The throughput requirement
-(one beat per cycle plus one cycle per fragment) is missed by one pattern, a
-sustained run of short fragments that each need two edge-word reads, because
-the bank has one read port. The testbench's short run measured 93.39% of the
-allowance for it in the run recorded as Sign-off of the frozen RTL. The miss
-is an open item, listed in ``signoff/pending`` as
-``throughput_two_merge_reads``. Its fix, designed but not built, is a second
-read path, on which the buffer macros of even and odd index are read
-separately, so that both edge words of a fragment, which lie in macros of
-opposite parity, are read in one cycle (Spicebush-HRE specification, section
-Known deviation).
+The frozen RTL of commit 039ca63 missed the throughput requirement (one beat
+per cycle plus one cycle per fragment) for one pattern, a sustained run of
+short fragments that each need two edge-word reads, because the bank had one
+read port. The testbench's short run measured 93.39% of the allowance for it
+in the run recorded as Sign-off of the frozen RTL. The requirement is now met
+by a second read path, on which the buffer macros of even and odd index are
+read separately, so that both edge words of such a fragment, which lie in
+macros of opposite parity, are read in one cycle (Spicebush-HRE
+specification, section Write side). ``+test=short`` judges that pattern and
+gave ``FIGURE throughput_two_reads_pct`` 111.63 on the RTL with the two read
+paths (R14).
 
 Every testbench run named below for the base revision passes on the frozen
 RTL of commit 039ca63, in the bench check of the run recorded as Sign-off of
-the frozen RTL. Global routing reaches zero overflow on that layout (same
+the frozen RTL, and on the RTL with the two read paths in both revisions, in
+the bench check of sign-off (``signoff run --only design,bench``). Layout and
+sign-off of the RTL with the two read paths will be given in its run
+record. Global routing reaches zero overflow on that layout (same
 record). The ECO cases of R15 and the ECO layout have no recorded run yet,
 and no testbench run at 48 contexts was made.
 
@@ -199,13 +202,19 @@ and no testbench run at 48 contexts was made.
      - Two write lanes by macro parity, since consecutive words lie in macros
        of opposite parity. Facing pairs are macros m and m + 2, which share a
        channel and a lane. A merge read is made only when another byte of the
-       edge word is held.
+       edge word is held. The one read port of the bank, which took a short
+       fragment that needs two merge reads at one every two cycles, is fixed
+       by two read paths by the same parity, so both edge-word reads of a
+       fragment are issued in one cycle. With an odd number of buffer macros
+       (52 or 60 contexts), a fragment whose words wrap from the last macro
+       to macro 0 would use the even path twice. The design is at 64
+       contexts, where this does not occur.
      -
-       - ``+test=workload`` with ``FIGURE throughput_pct``, and ``+test=short``
-       - not covered for fragments that each need two merge reads, which miss
-         the requirement (93.39% in ``+test=short``, which checks only the
-         rate of one fragment every two cycles for them). The miss stands in
-         ``signoff/pending`` as ``throughput_two_merge_reads``.
+       - ``+test=workload`` with ``FIGURE throughput_pct``
+       - ``+test=short``, which fails when ``FIGURE throughput_short_pct`` or
+         ``FIGURE throughput_two_reads_pct`` is below 100 (111.63 for the
+         fragments that each need two merge reads, against 93.39 with one
+         read port)
    * - R15
      - ECO revision. Context 9 assembles ClientHello A (epoch 0, message
        sequence 0, message length 1,000), then a cookie-restarted ClientHello

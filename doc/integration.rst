@@ -290,3 +290,11 @@ drops the context with MALFORMED (rule 11 in Spicebush-HRE interface). Both
 have the same outline, pins, macros and clock tree, so either drops into the
 same place on the chip. Both read the same value in the ID register, so
 software cannot tell them apart from it.
+
+Both revisions now carry a second read path in the buffer bank, which keeps
+the record stream within its throughput requirement for short fragments that
+each need two edge-word reads (Spicebush-HRE specification, section Write
+side). The ports, the outline and the macros are unchanged by it. The layout
+figures in these notes, for the clock trees and the scan chains, are those of
+the frozen layout of commit 039ca63, which has one read path. The layout with
+the second read path will be given in its run record.

@@ -402,20 +402,14 @@ each record, whatever the record sizes. ``rec_tready`` falls only:
   input (Spicebush-HRE specification, section Throughput, gives the patterns
   and their rates).
 
+None of these takes the stream below the requirement, in either revision.
+That includes a sustained run of records under 32 bytes whose fragments each
+need two edge-word reads (held bytes on both sides of the fragment, in two
+different words).
+
 The figure of the sustained workload is 100 times (beats plus handshake
 records) over the cycles from the first beat offered to the last accepted,
 with the source always valid and ``sni_tready`` high. It must be at least 100.
-
-Known deviation
-~~~~~~~~~~~~~~~
-
-The current design, in both revisions, does not meet the requirement for one
-pattern. In a sustained run of records under 32 bytes whose fragments each
-need two edge-word reads (held bytes on both sides of the fragment, in two
-different words), the fragments are taken at one every two cycles, because
-the buffer bank has one read port. Spicebush-HRE specification (section
-Known deviation) gives the measured figure and the fix that is designed for
-it.
 
 Server names
 ------------
@@ -557,8 +551,8 @@ Where requests meet
    * - a fragment that shares an edge word with an earlier fragment whose
        write is still queued
      - the merge takes the queued bytes, as if the write had landed
-   * - the walker's read and a fragment's write or edge-word read on the
-       buffer bank
+   * - the walker's read and a fragment's write to the same buffer macro,
+       or a fragment's edge-word read of a macro of the same parity
      - the fragment goes first and the walk waits; the order of two walks
        is completion order
    * - a reset in the middle of a transfer

@@ -50,7 +50,8 @@ constants, the verdict codes and the buffer address map.
        walk requests
    * - buffer bank
      - ``hre_buffer_bank``
-     - 16 buffer macros, address map, write lanes, registered read mux
+     - 16 buffer macros, address map, write lanes, two registered read
+       paths by macro parity
    * - extension walker
      - ``hre_walker``
      - walk queue, ClientHello and extension walk, name copy
@@ -191,15 +192,20 @@ segment to its offset within a word. A partial word is kept in the open-word
 register, and the next segment of the same word, for example a contiguous
 fragment of the same context, merges there without a read.
 
-Words leave the open word into a write queue of four entries. A push to a
+Words leave the open word into a write queue of eight entries. A push to a
 word that is already queued merges into that entry, which is how a merge read
 of a word still in the queue takes the queued bytes. An entry whose other
 bytes are held (a held byte elsewhere in its word, not only next to the
-fragment) issues a merge read before it may be written. Merge reads are one a
-cycle. A write of a word lands in the lane of its macro's parity, so two
-words of one beat, which are in macros of opposite parity, are written in the
-same cycle. A lane never writes the macro that a merge read uses in the same
-cycle.
+fragment) issues a merge read before it may be written.
+
+The bank has two read paths, one for the even buffer macros and one for the
+odd, and the write unit issues up to one merge read on each path per cycle.
+A write of a word lands in the lane of its macro's parity in the same way, so
+two words of one beat, which are in macros of opposite parity, are written in
+the same cycle. The two edge words of a fragment that spans a word boundary
+are also in macros of opposite parity, so both of its merge reads are issued
+in one cycle. A lane never writes the macro that the merge read of its own
+parity uses in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +214,8 @@ cycle.
      - merge read
      - write
    * - t
-     - entry selected, one a cycle
-     - entry selected, one a lane, not the read's macro
+     - entry selected, one for each path
+     - entry selected, one a lane, not the macro read on the lane's path
    * - t + 1
      - request presented to the bank from flops
      - word presented from flops, landing at the end of the cycle
@@ -217,15 +223,30 @@ cycle.
      - macro output into the channel register at the channel mouth
      -
    * - t + 3
-     - channels ORed into the bank register
+     - the four channels of the path's parity ORed into its read register
      -
    * - t + 4
      - data valid (``BANK_READ_LATENCY`` is 3 from presentation) and merged
        into the entry's free bytes
      -
 
-The walker's reads use the same read port when no merge read is issued and
-its macro is not written in that cycle, so a fragment always goes first.
+The queue is sized for fragments that each need two merge reads. Such a
+fragment holds two entries for 3 + ``BANK_READ_LATENCY`` = 6 cycles, from
+the push to the write, and a segment is taken only while two entries are
+free, so eight entries take four such fragments every seven cycles, 1.75
+cycles each. A 27-byte record, the shortest whose payload can need two
+reads, is allowed 27 / 32 + 1 = 1.84 cycles.
+
+The walker's read takes the path of its macro's parity when no merge read
+uses that path and its macro is not written in that cycle, so a fragment
+always goes first. A walker read of an even macro can therefore proceed
+beside a merge read of an odd one. The walker receives the register of
+the path that it read, through a 2:1 select after the two read registers.
+
+With an odd number of buffer macros (52 or 60 contexts) the last macro and
+macro 0 are both even, so a fragment whose words wrap from the last macro to
+macro 0 needs both reads on the even path and takes two cycles for them. At
+64 contexts there are 16 macros and this does not occur.
 
 The walk of a completed message is requested in the cycle after the last
 word write of that message was presented, once no queue entry and no open
@@ -306,41 +327,44 @@ requirement and the figure that the sustained workload measures for it
 A beat keeps its credit for at least six cycles, until its last record's
 decision reaches the payload delay, so six credits sustain a beat a cycle and
 the seventh absorbs jitter. The write side is slower than the input in three
-cases:
+cases, each within the allowance:
 
 - a beat with a tail and k new records takes 1 + k segment cycles against
-  max(1, k) on the input side, which is still within the allowance;
+  max(1, k) on the input side;
 - fragments that each need two merge reads (held bytes on both sides, in two
-  different words) are taken at one every two cycles, because merge reads
-  are one a cycle, which for records under 32 bytes is below the allowance
-  (section Known deviation);
+  different words) are taken at four or more every seven cycles, the rate
+  that the write queue allows (section Write side), against 1.84 cycles for the
+  shortest such record;
 - after a COMPLETE, intake waits until that message's last word write was
   presented, a few cycles.
 
-In the run recorded as Sign-off of the frozen RTL (commit 039ca63) the
-sustained workload gave ``FIGURE throughput_pct`` 111.69 and 115.97 in its
-two runs, and the locked goal holds it at 100 or more.
+The testbench measures the allowance on these patterns and on the sustained
+workload (Testbench, section Figures). Every figure is 100 times the beats
+plus the handshake records over the cycles taken, so the requirement is met at
+100 or more. The figures below are from the bench check of sign-off
+(``signoff run --only design,bench``) on the RTL with the two read paths.
+The figures of the frozen RTL (commit 039ca63), which had one read path, are
+in the run record Sign-off of the frozen RTL.
 
-Known deviation
-~~~~~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
 
-The current design misses the throughput requirement for one pattern, a
-sustained run of records under 32 bytes whose fragments each need two
-edge-word reads, a merge read on each side. The bank has one read port, so
-such fragments are taken at one every two cycles. With 27-byte records back
-to back in one packet the allowance is 27 / 32 + 1 = 1.84 cycles a record,
-so one record every two cycles reaches 92% of it. The testbench's short run
-sends eight such records a packet, which allows 1.875 cycles a record, and
-measured 93.39% of the allowance (112 beats and 128 records in 257 cycles) in
-the run recorded as Sign-off of the frozen RTL, on commit 039ca63. The miss
-is an open item, listed in ``signoff/pending`` as
-``throughput_two_merge_reads``.
+   * - figure
+     - pattern
+     - measured
+   * - ``throughput_pct``
+     - sustained workload, two runs
+     - 111.70, 115.98
+   * - ``throughput_short_pct``
+     - 27-byte records with nothing held beside them
+     - 166.96
+   * - ``throughput_two_reads_pct``
+     - 27-byte records that each fill a gap across a word boundary, so that
+       every fragment needs two merge reads
+     - 111.63 (112 beats and 128 records in 215 cycles)
 
-The fix is designed but not built. It is a second read path, on which the
-buffer macros of even and odd index are read separately, so that both edge
-words of a fragment, which lie in macros of opposite parity, are read in one
-cycle. Both macros of a channel have the same parity, so each channel still
-sends 256 read bits out.
+The locked goal holds ``throughput_pct`` at 100 or more, and the testbench
+fails a run in which either short-record figure is below 100.
 
 Resets
 ------
@@ -440,7 +464,9 @@ That netlist has 8,217 um2 of cells, which gave a core of 376.704 x 282.420
 um (52.02%) inside a die of 381.024 x 285.660 um, with margins of 2.16 um at
 the sides and 1.62 um at the top and bottom. The layout settings now hold
 these areas, so a later netlist keeps the outline and the floorplan check
-reports its utilization.
+reports its utilization. The netlist with the second read path has 55,973
+standard cells of 8,643.7 um2, against 51,780 cells of 8,216.6 um2 at the
+freeze, which gives 52.42% at the fixed outline.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -455,7 +481,7 @@ current core. The gap holds the north pins and the clock entry, and its rows
 are wider than the 14 um that a tap needs. The band between the rows, 111 um
 tall, holds the logic in data-flow order from west to east: header unit,
 range-list macro, range-merge unit, the two context-state macros, payload
-delay and write unit, the bank's read register, the walker, the SNI queue
+delay and write unit, the bank's two read registers, the walker, the SNI queue
 macro and the output slice. The region around the range-merge unit is kept at
 40% placement density, as room for the ECO's cells, since every cell must
 serve the function and no spare cells are placed. With an odd number of
@@ -595,6 +621,14 @@ because synthesis merged the first stage across channels and 512 read bits
 left each channel (run record First placement at 850 MHz, on the RTL as it
 stood shortly before commit 9e8952f). The registered first stage that the
 plan allows was then taken, and the read latency became three cycles.
+With the second read path, the second stage is an OR of the four channels of
+one parity into that path's read register. Both registers feed the write
+unit, and the walker takes one of them through a 2:1 select after the
+registers, so 512 read bits leave the read registers where 256 did before.
+Both macros of a channel have the same parity, so each channel still sends
+256 read bits out.
+That layout has not been placed yet, and its timing will be given in its run
+record.
 
 .. list-table::
    :header-rows: 1
@@ -613,14 +647,14 @@ plan allows was then taken, and the read latency became three cycles.
      - 368
    * - channel register clock to output
      - 50
-   * - wire from the farthest channel mouth to the bank register (up to about
-       190 um, buffered)
+   * - wire from the farthest channel mouth to the read register (up to
+       about 190 um, buffered)
      - 200
-   * - OR of eight channels
+   * - OR of the four channels of one parity
      - 60
    * - register setup
      - 30
-   * - total, channel register to bank register
+   * - total, channel register to read register
      - 340
 
 Both segments leave more than half the cycle, which absorbs the slow corner
@@ -891,6 +925,9 @@ What the models leave out, to stay within five minutes each:
   up in M1 with forwarding;
 - the merge part has one word per context, so the open-word register, two
   words in one segment and the odd-macro case are left to the testbench;
+- the merge part picks one merge read a cycle, as the bank did before the
+  second read path, so the two paths and the lane exclusion of each path's
+  macro are left to the testbench and to the bank's assertions;
 - the models are checked at two contexts, the smallest size at which
   records of different contexts collide. A check at three contexts is not
   part of ``make model``, and none is recorded.
