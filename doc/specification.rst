@@ -481,8 +481,9 @@ current core. The gap holds the north pins and the clock entry, and its rows
 are wider than the 14 um that a tap needs. The band between the rows, 111 um
 tall, holds the logic in data-flow order from west to east: header unit,
 range-list macro, range-merge unit, the two context-state macros, payload
-delay and write unit, the bank's two read registers, the walker, the SNI queue
-macro and the output slice. The region around the range-merge unit is kept at
+delay, then the bank's two read registers with the write unit south of them
+and the walker north of them, since the registers feed both, and last the SNI
+queue macro and the output slice. The region around the range-merge unit is kept at
 40% placement density, as room for the ECO's cells, since every cell must
 serve the function and no spare cells are placed. With an odd number of
 buffer macros (52 or 60 contexts) the last macro stands alone with its own

@@ -299,18 +299,27 @@ def main():
             faults.append("band macros out of order: range list, context state, SNI queue from west to east")
         if name_box[2] < core[0] + 0.75 * core_width:
             faults.append("SNI queue macro not near the east edge")
-    units = settings["UNIT_ORDER"].split()
-    centers = []
-    for unit in units:
-        xs = [c["place"][0] for n, c in components.items() if n.startswith(unit + ".") and c["place"] and c["master"].startswith("SDF")]
-        centers.append(sum(xs) / len(xs) if xs else None)
-        if not xs:
+    # Units side by side in the order (joined by +) stand south to north instead
+    groups = [group.split("+") for group in settings["UNIT_ORDER"].split()]
+    centers = {}
+    for unit in [unit for group in groups for unit in group]:
+        places = [c["place"] for n, c in components.items() if n.startswith(unit + ".") and c["place"] and c["master"].startswith("SDF")]
+        if places:
+            centers[unit] = (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
+        else:
             faults.append(f"no scan flop of {unit}")
-    known = [(u, x) for u, x in zip(units, centers) if x is not None]
-    for (west, west_x), (east, east_x) in zip(known, known[1:]):
-        if west_x >= east_x:
-            faults.append(f"{west} (mean x {west_x:.1f}) is not west of {east} (mean x {east_x:.1f})")
-    order = ", ".join(f"{u} {x:.0f}" for u, x in known)
+    known = [[u for u in group if u in centers] for group in groups]
+    known = [group for group in known if group]
+    for west_group, east_group in zip(known, known[1:]):
+        for west in west_group:
+            for east in east_group:
+                if centers[west][0] >= centers[east][0]:
+                    faults.append(f"{west} (mean x {centers[west][0]:.1f}) is not west of {east} (mean x {centers[east][0]:.1f})")
+    for group in known:
+        for south, north in zip(group, group[1:]):
+            if centers[south][1] >= centers[north][1]:
+                faults.append(f"{south} (mean y {centers[south][1]:.1f}) is not south of {north} (mean y {centers[north][1]:.1f})")
+    order = ", ".join(f"{u} {centers[u][0]:.0f}" for group in known for u in group)
     check.judge("band order", faults, f"macros west to east as planned; unit registers at mean x: {order} um")
 
     # Keep-outs: rows and cells clear of every macro's halo, no row too short for a tap
