@@ -167,8 +167,27 @@ set kept [add_cell OR3x1 kept [list A $key_differs B $not_assembling C $class_hi
 set class_now [add_cell OA21x2 class_now [list A1 $kept A2 $same_length B $class_low]]
 
 # Move the verdict logic to the new class bit. The register's scan successor and the
-# cell that holds its value stay on the register's own output.
-set hold_net [[$class_low_register findITerm D] getNet]
+# logic of its own next state, hold buffers included, stay on the register's output.
+proc sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}]
+}
+set own_cone [dict create]
+set frontier [list [[$class_low_register findITerm D] getNet]]
+while {[llength $frontier]} {
+  set net [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[dict exists $own_cone $inst] || [sequential $inst]} continue
+  dict set own_cone $inst 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+}
 set moved 0
 foreach iterm [$class_low getITerms] {
   set inst [$iterm getInst]
@@ -176,13 +195,17 @@ foreach iterm [$class_low getITerms] {
   if {$inst eq $class_low_register || $pin eq "SI" || [lsearch -exact $added $inst] >= 0} {
     continue
   }
-  set drives_hold 0
-  foreach other [$inst getITerms] {
-    if {[$other isOutputSignal] && [$other getNet] eq $hold_net} {
-      set drives_hold 1
+  if {[dict exists $own_cone $inst]} {
+    # A cell of the register's own next state must feed nothing else, or it would need a copy
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        set other [$load getInst]
+        if {$other ne $inst && $other ne $class_low_register && ![dict exists $own_cone $other]} {
+          error "eco: [$inst getName] feeds both the class register and [$other getName]"
+        }
+      }
     }
-  }
-  if {$drives_hold} {
     continue
   }
   $iterm disconnect
@@ -193,6 +216,7 @@ foreach iterm [$class_low getITerms] {
 if {$moved == 0} {
   error "eco: no verdict logic found on the class register"
 }
+puts "eco: [dict size $own_cone] cells in the class register's own next state left in place"
 lappend touched $class_low
 puts "eco: [llength $added] cells added, $moved pins moved"
 
