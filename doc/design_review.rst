@@ -6,6 +6,8 @@ by working concrete cases through it and recomputing its budgets. R1 to R8 are
 the faults found that way and R9 to R14 those of a second reading of the
 plan. Every one was fixed in the plan. R15 comes from working cases through
 the functional ECO in the same way, since the ECO changes the range update.
+R16 is a throughput miss that the testbench's short run found after RTL
+freeze, and that was fixed in the RTL.
 The last column names the testbench runs (``+test=NAME``), the protocol model
 checks (``make model`` and the fault that ``make model-faults`` must find) and
 the run records that cover each row.
@@ -232,3 +234,17 @@ and no testbench run at 48 contexts was made.
      -
        - ``+test=limits``, the ECO cases, run on both revisions (no recorded
          run yet)
+   * - R16
+     - Each packet holds one whole 103-byte ClientHello for another context,
+       back to back. Every record completes its message, and with one walk
+       request held at a time segment intake stopped after each COMPLETE
+       until the message's last word write was presented. A packet then took
+       about six cycles against an allowance of five (four beats and one
+       record), 77.67% of the allowance in the testbench's short run.
+     - serious
+     - Up to four walk requests wait in completion order, and intake stops
+       only while all four wait. A packet carries one context and a context
+       stays busy until its release, so at most one request joins a cycle.
+     -
+       - ``+test=short``, which fails when ``FIGURE throughput_whole_pct`` is
+         below 100 (125.00 with the queue of walk requests)

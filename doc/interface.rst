@@ -456,6 +456,15 @@ the context is idle from then on. The classifier may reuse the index only
 after the release. ``sni_tdata`` bytes outside ``sni_tkeep`` are zero.
 ``sni_tvalid`` stays high and the beat stays unchanged until it is accepted.
 
+The name follows its COMPLETE closely. With no other walk or name waiting,
+``sni_tready`` high and server_name as the message's first extension, the
+first beat of the packet is valid at most 40 cycles after the cycle in which
+the last byte of the completing record is accepted. If a byte of the
+completing fragment's last word outside the fragment is already held, that
+word is merged with a bank read before it is written, and the limit is 46
+cycles. Walks and names ahead of it, extensions ahead of server_name and
+``sni_tready`` low add to this time.
+
 Registers
 ---------
 

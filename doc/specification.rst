@@ -252,8 +252,11 @@ The walk of a completed message is requested in the cycle after the last
 word write of that message was presented, once no queue entry and no open
 word of its context remain. A record cut short after COMPLETE requests a walk
 with the cut flag at once, and the walker then sends status 2 without
-reading. One walk request is pending at a time, and segment intake waits
-meanwhile. A stored fragment overwrites held bytes at the same offsets, so a
+reading. Up to four walk requests wait in completion order, and segment
+intake stops only while four are waiting. Because a packet carries one
+context and a context is busy from its COMPLETE to its release, at most one
+walk request joins in a cycle, and a packet of one short whole message leaves
+the intake running. A stored fragment overwrites held bytes at the same offsets, so a
 later copy of a byte wins.
 
 Contexts
@@ -326,7 +329,7 @@ requirement and the figure that the sustained workload measures for it
 
 A beat keeps its credit for at least six cycles, until its last record's
 decision reaches the payload delay, so six credits sustain a beat a cycle and
-the seventh absorbs jitter. The write side is slower than the input in three
+the seventh absorbs jitter. The write side is slower than the input in two
 cases, each within the allowance:
 
 - a beat with a tail and k new records takes 1 + k segment cycles against
@@ -334,17 +337,16 @@ cases, each within the allowance:
 - fragments that each need two merge reads (held bytes on both sides, in two
   different words) are taken at four or more every seven cycles, the rate
   that the write queue allows (section Write side), against 1.84 cycles for the
-  shortest such record;
-- after a COMPLETE, intake waits until that message's last word write was
-  presented, a few cycles.
+  shortest such record.
 
 The testbench measures the allowance on these patterns and on the sustained
 workload (Testbench, section Figures). Every figure is 100 times the beats
 plus the handshake records over the cycles taken, so the requirement is met at
 100 or more. The figures below are from the bench check of sign-off
-(``signoff run --only design,bench``) on the RTL with the two read paths.
-The figures of the frozen RTL (commit 039ca63), which had one read path, are
-in the run record Sign-off of the frozen RTL.
+(``signoff run --only design,bench``) on the RTL with the two read paths and
+the queue of walk requests, and are the same in both revisions. The figures
+of the frozen RTL (commit 039ca63), which had one read path, are in the run
+record Sign-off of the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +356,7 @@ in the run record Sign-off of the frozen RTL.
      - measured
    * - ``throughput_pct``
      - sustained workload, two runs
-     - 111.70, 115.98
+     - 121.67, 117.48
    * - ``throughput_short_pct``
      - 27-byte records with nothing held beside them
      - 166.96
@@ -362,9 +364,16 @@ in the run record Sign-off of the frozen RTL.
      - 27-byte records that each fill a gap across a word boundary, so that
        every fragment needs two merge reads
      - 111.63 (112 beats and 128 records in 215 cycles)
+   * - ``throughput_complete_pct``
+     - packets of plain records that end with a fragment completing its
+       message at a beat start
+     - 110.69
+   * - ``throughput_whole_pct``
+     - packets that each hold one whole 103-byte ClientHello
+     - 125.00 (64 beats and 16 records in 64 cycles)
 
 The locked goal holds ``throughput_pct`` at 100 or more, and the testbench
-fails a run in which either short-record figure is below 100.
+fails a run in which any of the other figures is below 100.
 
 Resets
 ------

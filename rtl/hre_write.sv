@@ -117,11 +117,19 @@ module hre_write
   logic [1:0] write_clk;
   logic [BANK_READ_LATENCY:0][QUEUE-1:0] read_pipe;
 
-  // Walk request
-  logic walk_pending;
-  logic [CTX_W-1:0] walk_pending_ctx;
-  logic [11:0] walk_pending_len;
-  logic walk_pending_cut;
+  // Walk requests, in completion order
+  localparam int WALKS = 4;
+  localparam int WALK_W = $clog2(WALKS);
+  logic walk_push;
+  logic walk_pop;
+  logic [WALKS-1:0][CTX_W-1:0] walk_pending_ctx;
+  logic [WALKS-1:0][11:0] walk_pending_len;
+  logic [WALKS-1:0] walk_pending_cut;
+  logic [WALK_W-1:0] walk_head;
+  logic [WALK_W-1:0] walk_tail;
+  logic [WALK_W:0] walk_count;
+  logic [CTX_W-1:0] walk_head_ctx;
+  logic walk_head_cut;
   logic walk_blocked;
 
   // Rotate bytes to their word offsets, each 32 bits by their own copy of the shift
@@ -454,40 +462,51 @@ module hre_write
     end
   end
 
-  assign seg_ready = (free_count >= FREE_W'(2)) && !walk_pending;
+  assign seg_ready = (free_count >= FREE_W'(2)) && (walk_count != (WALK_W + 1)'(WALKS));
 
-  // Request the walk after the completing record's last word write
+  // Hold a walk request until its message's last word write was presented. Intake goes on
+  // meanwhile, because a packet of one short whole message would otherwise miss the allowance.
+  assign walk_push = take && seg_complete && (seg_last || seg_cut);
+  assign walk_head_ctx = walk_pending_ctx[walk_head];
+  assign walk_head_cut = walk_pending_cut[walk_head];
+
   always_comb begin
-    walk_blocked = open_valid && (open_ctx == walk_pending_ctx);
+    walk_blocked = open_valid && (open_ctx == walk_head_ctx);
     for (int e = 0; e < QUEUE; e++) begin
-      walk_blocked = walk_blocked || (queue_valid[e] && (queue_ctx[e] == walk_pending_ctx));
+      walk_blocked = walk_blocked || (queue_valid[e] && (queue_ctx[e] == walk_head_ctx));
     end
   end
+
+  assign walk_pop = (walk_count != '0) && (walk_head_cut || !walk_blocked);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      walk_pending <= 1'b0;
+      walk_head <= '0;
+      walk_tail <= '0;
+      walk_count <= '0;
       walk_valid <= 1'b0;
     end else begin
-      walk_valid <= walk_pending && (walk_pending_cut || !walk_blocked);
-      if (take && seg_complete && (seg_last || seg_cut)) begin
-        walk_pending <= 1'b1;
-      end else if (walk_pending && (walk_pending_cut || !walk_blocked)) begin
-        walk_pending <= 1'b0;
+      walk_valid <= walk_pop;
+      if (walk_push) begin
+        walk_tail <= walk_tail + 1'b1;
       end
+      if (walk_pop) begin
+        walk_head <= walk_head + 1'b1;
+      end
+      walk_count <= walk_count + (WALK_W + 1)'(walk_push) - (WALK_W + 1)'(walk_pop);
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (take && seg_complete && (seg_last || seg_cut)) begin
-      walk_pending_ctx <= seg_ctx;
-      walk_pending_len <= seg_msg_len;
-      walk_pending_cut <= seg_cut;
+    if (walk_push) begin
+      walk_pending_ctx[walk_tail] <= seg_ctx;
+      walk_pending_len[walk_tail] <= seg_msg_len;
+      walk_pending_cut[walk_tail] <= seg_cut;
     end
-    if (walk_pending) begin
-      walk_ctx <= walk_pending_ctx;
-      walk_len <= walk_pending_len;
-      walk_cut <= walk_pending_cut;
+    if (walk_pop) begin
+      walk_ctx <= walk_head_ctx;
+      walk_len <= walk_pending_len[walk_head];
+      walk_cut <= walk_head_cut;
     end
   end
 
