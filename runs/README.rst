@@ -81,3 +81,21 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - not run
      - not run
      - 7,850 / 8,144 / 8,217 (synthesis, 48 / 56 / 64 contexts)
+   * - `008-second-read-path <008-second-read-path.rst>`_
+     - e4657a2
+     - GDS (flow's own timing)
+     - +42.96
+     - 0
+     - +9.15 (FF)
+     - 0
+     - 0 router markers
+     - 8,644 (synthesis)
+   * - `009-functional-eco <009-functional-eco.rst>`_
+     - 2dfc500
+     - ECO on the routed layout (flow's own timing)
+     - +42.96
+     - 0
+     - +9.15 (FF)
+     - 0
+     - 0 router markers
+     - 82 cells added
