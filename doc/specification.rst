@@ -1027,10 +1027,13 @@ count, so nothing after M2 changes.
 The RTL change is a patch, ``eco/range_merge.patch``, which the build applies
 to a copy of the frozen RTL, so the frozen RTL and scripts still rebuild the
 base revision. The layout change is a script on the routed base layout. It
-adds the comparison cells, fed from the registers' outputs: 32 bit-equal
-cells on the key, 12 bit-differ cells on the length, their AND and OR trees,
-the phase terms and one gate that forms the new class bit. It then moves the
-verdict logic's loads of bit 0 of the class register to the new bit, places
-the added cells with every other cell locked, and routes the changed nets
-again. Macros, clock tree, pins and ports stay as they are, and no flop is
+adds the comparison cells, fed from the registers' outputs: 32 bit-differ
+cells on the key and 12 on the length, each beside the register of the loaded
+state with the fragment's register driving it through a buffer, their OR
+trees, the phase terms and one gate that forms the new class bit. It then
+moves the loads of bit 0 of the class register, other than the register's own
+next-state logic and its scan successor, to the new bit. Repair buffers and
+inverters that only pass that bit on are removed, and the new bit takes their
+loads, so that their delay leaves the path. The script places the added cells
+with every other cell locked, and routes the changed nets again. Macros, clock tree, pins and ports stay as they are, and no flop is
 added. The cell counts and the timing are given in the ECO's run record.

@@ -107,13 +107,14 @@ proc reduce {function name nets {left 1}} {
 remove_fillers
 global_route -start_incremental
 
-# Same message: the fragment's epoch and sequence equal the loaded state's
-set equal_bits {}
+# Another message: the fragment's epoch or sequence differs from the loaded state's. The
+# state registers are loaded heavily, so they drive the compare cells beside them.
+set key_bits {}
 for {set bit 0} {$bit < 32} {incr bit} {
   set state [expr {$bit < 16 ? "source_sequence\[$bit\]" : "source_epoch\[[expr {$bit - 16}]\]"}]
-  lappend equal_bits [compare_bits key_equal_$bit "m1_key\[$bit\]" $state]
+  lappend key_bits [compare_bits key_differs_$bit "m1_key\[$bit\]" $state differ buffered]
 }
-set key_equal [reduce and key_equal $equal_bits 2]
+set key_groups [reduce or key_differs $key_bits 2]
 
 # Same message length as recorded. This term arrives last, so its final stage is one NOR.
 set differ_bits {}
@@ -160,10 +161,9 @@ lassign [register_output "m1_class\[1\]"] class_high class_high_inverted
 if {!$class_low_inverted || !$class_high_inverted} {
   error "eco: expected complement outputs on the class register"
 }
-lassign $key_equal key_equal_low key_equal_high
-set key_differs [add_cell NAND2x1 key_differs [list A $key_equal_low B $key_equal_high]]
 set class_high_true [add_cell INVx1 class_high [list A $class_high]]
-set kept [add_cell OR3x1 kept [list A $key_differs B $not_assembling C $class_high_true]]
+set kept [add_cell OR4x2 kept [list A [lindex $key_groups 0] B [lindex $key_groups 1] \
+  C $not_assembling D $class_high_true]]
 set class_now [add_cell OA21x2 class_now [list A1 $kept A2 $same_length B $class_low]]
 
 # Move the verdict logic to the new class bit. The register's scan successor and the
@@ -188,37 +188,91 @@ while {[llength $frontier]} {
     }
   }
 }
-set moved 0
-foreach iterm [$class_low getITerms] {
-  set inst [$iterm getInst]
-  set pin [[$iterm getMTerm] getName]
-  if {$inst eq $class_low_register || $pin eq "SI" || [lsearch -exact $added $inst] >= 0} {
-    continue
-  }
-  if {[dict exists $own_cone $inst]} {
-    # A cell of the register's own next state must feed nothing else, or it would need a copy
-    foreach output [$inst getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      foreach load [[$output getNet] getITerms] {
-        set other [$load getInst]
-        if {$other ne $inst && $other ne $class_low_register && ![dict exists $own_cone $other]} {
-          error "eco: [$inst getName] feeds both the class register and [$other getName]"
-        }
+
+# Check that a cell of the register's own next state feeds nothing else, or it would need a copy
+proc own_cell_alone {inst} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      set other [$load getInst]
+      if {$other ne $inst && $other ne $::class_low_register && ![dict exists $::own_cone $other]} {
+        error "eco: [$inst getName] feeds both the class register and [$other getName]"
       }
     }
-    continue
   }
-  $iterm disconnect
-  $iterm connect $class_now
-  puts "eco: [$inst getName]/$pin moved to the new class bit"
-  incr moved
+}
+
+# Follow a repair buffer or inverter that passes the class bit on to other logic alone, so
+# that the new bit takes its loads directly and its delay leaves the path
+proc passes_on {inst} {
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach load [[$output getNet] getITerms] {
+    set other [$load getInst]
+    if {$other ne $inst && ([dict exists $::own_cone $other] || $other eq $::class_low_register)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set moved 0
+set bypassed {}
+set class_now_true ""
+set pending [list [list $class_low 0]]
+while {[llength $pending]} {
+  lassign [lindex $pending 0] net inverted
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $inst eq $class_low_register || $pin eq "SI" || [lsearch -exact $added $inst] >= 0} {
+      continue
+    }
+    if {[dict exists $own_cone $inst]} {
+      own_cell_alone $inst
+      continue
+    }
+    if {[passes_on $inst]} {
+      set flips [regexp {^INV} [[$inst getMaster] getName]]
+      lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ $flips}]]
+      lappend bypassed $inst
+      continue
+    }
+    set source $class_now
+    if {$inverted} {
+      if {$class_now_true eq ""} {
+        set class_now_true [add_cell INVx2 class_now_true [list A $class_now]]
+      }
+      set source $class_now_true
+    }
+    $iterm disconnect
+    $iterm connect $source
+    puts "eco: [$inst getName]/$pin moved to the new class bit"
+    incr moved
+  }
 }
 if {$moved == 0} {
   error "eco: no verdict logic found on the class register"
 }
+
+# Remove the bypassed repair cells, whose outputs now drive nothing
+foreach inst $bypassed {
+  set output [[$inst findITerm Y] getNet]
+  puts "eco: [$inst getName] removed, its loads moved to the new class bit"
+  odb::dbInst_destroy $inst
+  if {[llength [$output getITerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+}
 puts "eco: [dict size $own_cone] cells in the class register's own next state left in place"
 lappend touched $class_low
-puts "eco: [llength $added] cells added, $moved pins moved"
+puts "eco: [llength $added] cells added, $moved pins moved, [llength $bypassed] repair cells removed"
 
 # Place each added cell at the middle of the cells that drive it, in the order they
 # were made, or beside its anchor register, then legalize them with every other cell locked

@@ -12,6 +12,8 @@ gds = "build/hre_eco/final.gds"
 [frozen]
 start = "build/hre/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["rebuffer17233", "rebuffer17234"]
+reason = "the two repair inverters that passed the class bit on to the M2 rules are removed, and the new class bit drives their loads directly, so that their delay leaves the ECO's path"
 
 [[goal]]
 figure = "eco_cells"
