@@ -101,10 +101,12 @@ block's pins, because the block times the paths between them as ordinary
 single-cycle paths. ``csr_`` is timed on ``ctl_clk`` at the boundary, so
 drive and sample it on that clock. Both trees start at the pins in the north
 gap and are built to an insertion delay of at most 350 ps with skew within
-80 ps, so that the block balances with its neighbours. On the frozen layout of
-commit 039ca63 (run record Sign-off of the frozen RTL), ``core_clk`` has
-291.4 ps of insertion and 41.3 ps of skew at SS, and 199.6 ps and 37.3 ps at
-FF. ``ctl_clk`` has 70.4 ps and 5.3 ps at SS.
+80 ps, so that the block balances with its neighbours. On the layout of
+commit 5194cec (run record Walk request queue and sign-off of both
+revisions, the project's clock check), ``core_clk`` has 287.9 ps of insertion
+and 33.4 ps of skew at SS, and 196.6 ps and 27.1 ps at FF, macro clock pins
+included. ``ctl_clk`` has 65.1 ps and 6.2 ps at SS. The ECO keeps the trees
+as they are.
 
 In shift mode both clocks run at 10 ns.
 
@@ -149,8 +151,9 @@ Scan
    * - chains
      - 8, ``scan_in[i]`` to ``scan_out[i]``
    * - length
-     - balanced, 1,827 and 1,828 flops a chain on the frozen layout of
-       commit 039ca63 (run record Sign-off of the frozen RTL)
+     - balanced, 1,869 and 1,870 flops a chain on the layout of commit
+       5194cec (run record Walk request queue and sign-off of both
+       revisions)
    * - shift
      - 100 MHz on both clocks, ``scan_en`` = 1, ``scan_mode`` = 1
    * - capture
@@ -291,10 +294,10 @@ have the same outline, pins, macros and clock tree, so either drops into the
 same place on the chip. Both read the same value in the ID register, so
 software cannot tell them apart from it.
 
-Both revisions now carry a second read path in the buffer bank, which keeps
-the record stream within its throughput requirement for short fragments that
-each need two edge-word reads (Spicebush-HRE specification, section Write
-side). The ports, the outline and the macros are unchanged by it. The layout
-figures in these notes, for the clock trees and the scan chains, are those of
-the frozen layout of commit 039ca63, which has one read path. The layout with
-the second read path will be given in its run record.
+Both revisions carry a second read path in the buffer bank and a queue of
+four walk requests, added after the freeze to keep the record stream within
+its throughput requirement for short fragments that each need two edge-word
+reads and for packets of short whole messages (Spicebush-HRE specification,
+section Throughput). The ports, the outline and the macros are unchanged by
+them. The layout figures in these notes are those of the layout of commit
+5194cec.

@@ -356,7 +356,7 @@ record Sign-off of the frozen RTL.
      - measured
    * - ``throughput_pct``
      - sustained workload, two runs
-     - 121.67, 117.48
+     - 119.76, 122.11
    * - ``throughput_short_pct``
      - 27-byte records with nothing held beside them
      - 166.96
