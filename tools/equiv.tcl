@@ -1,7 +1,8 @@
 # Equivalence of a netlist with the RTL
 
 # Read the words from make
-set options [dict create top hre threads 8 wall 3600 stages "" constants scan_en=0 remove scan_out]
+set options [dict create top hre threads 8 wall 3600 stages "" constants scan_en=0 remove scan_out \
+  reset "" reset_cycles 4]
 foreach word $argv {
   if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
     error "equiv.tcl: expected key=value, got '$word'"
@@ -81,6 +82,11 @@ if {$stages ne ""} {
 set quoted [lmap lib $libs { string cat ' $lib ' }]
 set clocks [lmap clock [dict get $options clocks] { string cat ' $clock ' }]
 set constants [lmap pair [dict get $options constants] { string map {= {: }} $pair }]
+set resets [lmap pair [dict get $options reset] { string map {= {: }} $pair }]
+set reset_lines ""
+if {[llength $resets]} {
+  set reset_lines "\nreset: {[join $resets {, }]}\nreset_cycles: [dict get $options reset_cycles]"
+}
 set file [open job.yaml w]
 puts $file "input_paths:
   - \['in/ref.v', 'in/ref.v.boxes'\]
@@ -93,7 +99,7 @@ golden_x: $golden_x
 coarse_cells: true
 clock: \[[join $clocks {, }]\]
 control_rule: off
-constants: {[join $constants {, }]}$hints
+constants: {[join $constants {, }]}$reset_lines$hints
 threads: [dict get $options threads]
 budget_wall_s: [dict get $options wall]
 report_json: report.json
