@@ -16,7 +16,7 @@ ECO_LAYOUT_ENV := RESULTS_DIR=$(ECO_BUILD) ECO_FLAVOR=L
 ECO_MAKE = $(MAKE) ECO_REVISION=1 BUILD=$(ECO_BUILD) 'RTL_FILES=$(ECO_RTL_FILES)' \
   $(foreach file,$(ECO_FINAL) $(ECO_BUILD)/final.gds $(ECO_BUILD)/scan_chains.txt,-o $(file))
 
-.PHONY: eco-rtl eco-synth eco-layout eco-gds eco-equiv eco-checks eco eco-signoff
+.PHONY: eco-rtl eco-synth eco-layout eco-gds eco-equiv eco-equiv-routed eco-checks eco eco-signoff
 
 # Patched copy of the frozen RTL. It is made afresh on every call and a file is only
 # replaced when its content differs, so that an edited copy never survives and the
@@ -63,9 +63,8 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/stream_gds.py
 	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(ECO_BUILD)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) --macro-lef $(MACRO_LEFS) --gds $(CELL_GDS) --top $(TOP) --out $@
 
-# Equivalence of the patched RTL's netlist with the patched RTL. The changed layout's netlist
-# is proved equal to that netlist by sign-off's equiv check, since the checker here gave no
-# answer on it (exit 2, no relation found between the registers).
+# Equivalence of the patched RTL's netlist with the patched RTL. Sign-off's equiv check proves
+# the changed layout's netlist equal to that netlist.
 ECO_EQUIV_DIR := $(ECO_BUILD)/equiv
 eco-equiv: $(ECO_EQUIV_DIR)/pass
 $(ECO_STAMPS)/equiv.hash: private HASH_EXTRA = $(EQUIV_VERSION) $(SYNTH_VERSION)
@@ -79,8 +78,26 @@ $(ECO_EQUIV_DIR)/pass: $(ECO_STAMPS)/equiv.hash
 	  'libs=$(LIBS_SS) $(MACRO_LIBS)' 'rtl=$(ECO_RTL_FILES)'
 	touch $@
 
+# Equivalence of the changed layout's netlist with the patched RTL, from both resets held
+# low. Without a named reset the checker gave no answer on this netlist (exit 2, no relation
+# found between the registers). The clock tree's cells come from their own library.
+ECO_ROUTED_EQUIV_DIR := $(ECO_BUILD)/equiv_routed
+eco-equiv-routed: $(ECO_ROUTED_EQUIV_DIR)/pass
+$(ECO_STAMPS)/equiv_routed.hash: private HASH_EXTRA = $(EQUIV_VERSION) $(SYNTH_VERSION)
+$(ECO_STAMPS)/equiv_routed.hash: $(ECO_BUILD)/final.v $(ECO_RTL_FILES) $(LIBS_SS) $(MACRO_LIBS) \
+  $(CLOCK_LIBS_SS) tools/equiv.tcl FORCE
+	$(update_hash)
+$(ECO_ROUTED_EQUIV_DIR)/pass: $(ECO_STAMPS)/equiv_routed.hash
+	$(call need_tool,$(EQUIV_VERSION),equivalence)
+	rm -f $@
+	$(RUN_EQUIV) top=$(TOP) netlist=$(ECO_BUILD)/final.v dir=$(ECO_ROUTED_EQUIV_DIR) \
+	  stages=$(ECO_BUILD)/synth/stages threads=$(THREADS) 'clocks=core_clk ctl_clk' \
+	  constants=scan_en=0 remove=scan_out 'reset=core_rst_n=0 ctl_rst_n=0' \
+	  'libs=$(LIBS_SS) $(MACRO_LIBS) $(CLOCK_LIBS_SS)' 'rtl=$(ECO_RTL_FILES)'
+	touch $@
+
 # The project's own checks of the ECO revision's layout and netlist
-eco-checks: $(ECO_FINAL) $(ECO_BUILD)/final.gds
+eco-checks: $(ECO_FINAL) $(ECO_BUILD)/final.gds eco-equiv-routed
 	$(ECO_MAKE) check-clocks check-vt netlist-sims check-handoff check-handoff-broken
 
 # The ECO revision from the routed base layout to its sign-off
