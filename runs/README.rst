@@ -99,3 +99,12 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - 0
      - 0 router markers
      - 82 cells added
+   * - `010-walk-queue-signoff <010-walk-queue-signoff.rst>`_
+     - 5194cec (layout), rebuilt from b8b9a01
+     - sign-off of both revisions, SIGNOFF PASS
+     - +112.3 (ECO revision +103.1)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 11,741 (ECO revision 11,756)
