@@ -26,12 +26,10 @@ paths (R14).
 
 Every testbench run named below for the base revision passes on the frozen
 RTL of commit 039ca63, in the bench check of the run recorded as Sign-off of
-the frozen RTL, and on the RTL with the two read paths in both revisions, in
-the bench check of sign-off (``signoff run --only design,bench``). Layout and
-sign-off of the RTL with the two read paths will be given in its run
-record. Global routing reaches zero overflow on that layout (same
-record). The ECO cases of R15 and the ECO layout have no recorded run yet,
-and no testbench run at 48 contexts was made.
+the frozen RTL, and on the RTL of commit 5194cec in both revisions, in the
+whole sign-off runs of the run record Walk request queue and sign-off of both
+revisions. That record also gives the layout of both revisions, with zero
+global-routing overflow. No testbench run at 48 contexts was made.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +230,8 @@ and no testbench run at 48 contexts was made.
        the loaded state's and the context is assembling, so A's fragment is
        STALE by rule 9 and a newer message restarts by rule 10.
      -
-       - ``+test=limits``, the ECO cases, run on both revisions (no recorded
-         run yet)
+       - ``+test=limits``, the ECO cases, run on both revisions (run record
+         Walk request queue and sign-off of both revisions)
    * - R16
      - Each packet holds one whole 103-byte ClientHello for another context,
        back to back. Every record completes its message, and with one walk
