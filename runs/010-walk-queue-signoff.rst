@@ -248,3 +248,29 @@ kept term's OR4 changed to an AND4 ended without an answer after the wall
 budget of 1,500 s (exit 2), which the target takes as a failure; it gave no
 trace of the difference. Sign-off's equiv check still proves the routed
 netlist equal to the patched RTL's synthesized netlist register by register.
+
+Records in the release window
+-----------------------------
+
+After the two whole runs above, ``+test=busy`` gained a case for the last
+open item of the free-order table in the interface: a fragment for a context
+whose name has gone out, with its header from before the name's last beat to
+after the release pulse. The reference model now lets such a record take BUSY
+or the verdict of an idle context, the second only if the release pulse has
+come by the verdict's cycle. The RTL and layout are unchanged.
+
+.. code-block:: text
+
+   release window: 2 records with their header in the window, 0 BUSY, 2 judged as idle
+
+On a scratch copy of the RTL with the release pulse eight cycles late, the
+run failed with ``record 14 (tid 32) judged COMPLETE as for an idle context
+before its release pulse`` beside the release timing errors. With the pulse
+two cycles late it passed, which the interface allows, since those verdicts
+come after the pulse.
+
+``signoff run signoff/hre.toml --only design,bench,mutants,coverage -j 6``
+and the same for ``signoff/hre_eco.toml`` passed on the changed bench, in a
+clean clone (``SIGNOFF PARTIAL``, 4 passed each, figures unchanged). The
+whole sign-off runs of this record ran the bench without the case. The BUSY
+outcome in the window was not reached.
