@@ -249,8 +249,14 @@ budget of 1,500 s (exit 2), which the target takes as a failure; it gave no
 trace of the difference. Sign-off's equiv check still proves the routed
 netlist equal to the patched RTL's synthesized netlist register by register.
 
+Bench cases added after the sign-off runs
+-----------------------------------------
+
+Two cases were added to the bench after the two whole runs above, each for
+a pending row; the RTL and layout are unchanged.
+
 Records in the release window
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the two whole runs above, ``+test=busy`` gained a case for the last
 open item of the free-order table in the interface: a fragment for a context
@@ -269,8 +275,29 @@ before its release pulse`` beside the release timing errors. With the pulse
 two cycles late it passed, which the interface allows, since those verdicts
 come after the pulse.
 
+The BUSY outcome in the window was not reached.
+
+Counter clear beside events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=registers`` accepted a CLEAR written during SKIPPED traffic if any
+cycle from two before the address handshake to six after the response
+explained the count. A probe printed the cycles that did: in each of the four
+trials exactly one, the core cycle before the control sample that first saw
+``csr_bvalid`` high. That is the cycle that the interface gives (the core
+cycle that starts at the ``ctl_clk`` edge at which ``csr_bvalid`` rises), so
+the bench now requires it. A verdict fell in that cycle in all four trials,
+and the clear won. On a scratch copy of the RTL whose clear took effect one
+core cycle later, every trial failed:
+
+.. code-block:: text
+
+   ERROR [cycle 5885] COUNT_7 reads 102 after a CLEAR in traffic; the clear in cycle 5772 gives 103
+
+Partial sign-off of the changed bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 ``signoff run signoff/hre.toml --only design,bench,mutants,coverage -j 6``
-and the same for ``signoff/hre_eco.toml`` passed on the changed bench, in a
-clean clone (``SIGNOFF PARTIAL``, 4 passed each, figures unchanged). The
-whole sign-off runs of this record ran the bench without the case. The BUSY
-outcome in the window was not reached.
+and the same for ``signoff/hre_eco.toml`` passed with both cases, in a clean
+clone (``SIGNOFF PARTIAL``, 4 passed each, figures unchanged). The whole
+sign-off runs of this record ran the bench without them.
