@@ -67,7 +67,7 @@ export NUM_CORES := $(THREADS)
 export SYNTH_NETLIST_FILES := $(NETLIST)
 export LIB_DIR LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 
-.PHONY: all synth libs sim equiv early ci ci-flow clean FORCE
+.PHONY: all synth libs sim sim-contexts equiv early ci ci-flow clean FORCE
 all: synth
 
 # Rewrite a stage's hash of its inputs only when it differs, so that the stage
@@ -119,6 +119,17 @@ SEED ?= 1
 sim:
 	$(call need_tool,$(SIM_VERSION),the simulator)
 	$(RUN_SIM) design=design.json dir=$(BUILD)/sim 'simulator=$(SIM)' test=$(TEST) seed=$(SEED)
+
+# The bench on a copy of the RTL and model with another number of contexts (outside CI).
+# At 48 contexts the limits run reaches the SKIPPED verdict for an index out of range.
+CONTEXTS ?= 48
+CONTEXTS_TEST ?= limits
+sim-contexts:
+	$(call need_tool,$(SIM_VERSION),the simulator)
+	rm -rf $(BUILD)/contexts$(CONTEXTS)
+	python3 tests/contexts/copy_design.py --contexts $(CONTEXTS) --out $(BUILD)/contexts$(CONTEXTS)
+	$(RUN_SIM) design=$(BUILD)/contexts$(CONTEXTS)/design.json dir=$(BUILD)/contexts$(CONTEXTS)/sim \
+	  'simulator=$(SIM)' test=$(CONTEXTS_TEST) seed=$(SEED)
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_DIR := $(BUILD)/equiv
