@@ -196,6 +196,14 @@ module hre_walker
   assign queue_count_kept = queue_count + (QUEUE_W + 1)'(walk_valid);
   assign queue_count_popped = queue_count_kept - 1'b1;
 
+  // Next queue index. A queue whose size is not a power of two wraps at its last entry; at
+  // the design's 64 contexts the index simply counts on.
+  function automatic logic [QUEUE_W-1:0] queue_next(input logic [QUEUE_W-1:0] index);
+    if (QUEUE != (1 << QUEUE_W) && index == QUEUE_W'(QUEUE - 1))
+      return '0;
+    return index + 1'b1;
+  endfunction
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       queue_head <= '0;
@@ -203,10 +211,10 @@ module hre_walker
       queue_count <= '0;
     end else begin
       if (walk_valid) begin
-        queue_tail <= queue_tail + 1'b1;
+        queue_tail <= queue_next(queue_tail);
       end
       if (queue_pop) begin
-        queue_head <= queue_head + 1'b1;
+        queue_head <= queue_next(queue_head);
       end
       queue_count <= queue_pop ? queue_count_popped : queue_count_kept;
     end
