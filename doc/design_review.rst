@@ -29,7 +29,8 @@ RTL of commit 039ca63, in the bench check of the run recorded as Sign-off of
 the frozen RTL, and on the RTL of commit 5194cec in both revisions, in the
 whole sign-off runs of the run record Walk request queue and sign-off of both
 revisions. That record also gives the layout of both revisions, with zero
-global-routing overflow. No testbench run at 48 contexts was made.
+global-routing overflow. Runs at 48 contexts are in the run record Testbench
+at 48 contexts and the walk queue's wrap.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +127,12 @@ global-routing overflow. No testbench run at 48 contexts was made.
          context, so no index is out of range and the rule cannot be
          exercised. ``+test=limits`` reports this and checks nothing for it,
          and the gap is listed in Testbench, section What is not checked.
-       - a testbench run at 48 contexts, not made
+       - ``make sim-contexts`` at 48 contexts (run record Testbench at 48
+         contexts and the walk queue's wrap): ``+test=limits`` sends a whole
+         ClientHello to context 48, which gets SKIPPED and no name. The run
+         found that the walk queue's indices did not wrap at 48 entries,
+         which was mended. The directed runs, written for 64 contexts, fail
+         there, and that context 0's words stay intact is not checked.
    * - R8
      - A fragment's edge word is still in the write queue when the next
        fragment's merge read of the same word is issued, so the read returns

@@ -108,3 +108,12 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - 0
      - 0
      - 11,741 (ECO revision 11,756)
+   * - `011-contexts-48 <011-contexts-48.rst>`_
+     - b48ffc2
+     - bench at 48 contexts; layout at 64 rebuilt, identical to 010
+     - as 010
+     - as 010
+     - as 010
+     - as 010
+     - as 010
+     - as 010
