@@ -160,12 +160,20 @@ ci: eco-rtl
 ci-flow: synth place equiv early check-floorplan eco-equiv
 
 # Both revisions to GDS, the project's own checks, then every sign-off check of each, with
-# the main figures recorded in runs/signoff.csv
+# the main figures recorded in runs/signoff.csv. The two sign-off runs go side by side on
+# seven cores each, the second a minute later so that their records are not written at once.
+# RELEASE=--release applies the release bars.
 RECORD ?= --record
+RELEASE ?=
+SIGNOFF_CORES ?= 7
 .PHONY: signoff
 signoff: gds checks netlist-sims check-handoff check-handoff-broken eco eco-checks
-	signoff run signoff/$(TOP).toml $(RECORD)
-	signoff run signoff/$(TOP)_eco.toml $(RECORD)
+	signoff run signoff/$(TOP).toml $(RECORD) $(RELEASE) -j $(SIGNOFF_CORES) & base=$$!; \
+	sleep 60; \
+	signoff run signoff/$(TOP)_eco.toml $(RECORD) $(RELEASE) -j $(SIGNOFF_CORES); eco=$$?; \
+	wait $$base; base=$$?; \
+	echo "sign-off exit codes: $(TOP) $$base, $(TOP)_eco $$eco"; \
+	test $$base -eq 0 && test $$eco -eq 0
 
 clean:
 	rm -rf $(BUILD)
