@@ -117,8 +117,10 @@ module hre_write
   logic [1:0] write_clk;
   logic [BANK_READ_LATENCY:0][QUEUE-1:0] read_pipe;
 
-  // Walk requests, in completion order
-  localparam int WALKS = 4;
+  // Walk requests, in completion order. A completing word that needs a merge read holds its
+  // request for BANK_READ_LATENCY + 6 cycles from its segment's take, against two cycles allowed
+  // for a single-beat packet, so five entries keep up and eight cover a read that waits its turn.
+  localparam int WALKS = 8;
   localparam int WALK_W = $clog2(WALKS);
   logic walk_push;
   logic walk_pop;
