@@ -456,14 +456,35 @@ the context is idle from then on. The classifier may reuse the index only
 after the release. ``sni_tdata`` bytes outside ``sni_tkeep`` are zero.
 ``sni_tvalid`` stays high and the beat stays unchanged until it is accepted.
 
-The name follows its COMPLETE closely. With no other walk or name waiting,
-``sni_tready`` high and server_name as the message's first extension, the
-first beat of the packet is valid at most 40 cycles after the cycle in which
-the last byte of the completing record is accepted. If a byte of the
-completing fragment's last word outside the fragment is already held, that
-word is merged with a bank read before it is written, and the limit is 46
-cycles. Walks and names ahead of it, extensions ahead of server_name and
-``sni_tready`` low add to this time.
+The name follows its COMPLETE closely. The time is counted from the cycle in
+which the last byte of the completing record is accepted to the cycle in
+which the first beat of its packet is valid. With no other walk or name
+waiting and ``sni_tready`` high, it is at most 40 cycles for a message with
+server_name as its first extension, the extensions block starting before
+message byte 64 and a name of at most 16 bytes. If a byte of the completing
+fragment's last word outside the fragment is already held, that word is
+merged with a bank read before it is written, and the limit is 46 cycles.
+The following add to these limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - added cycles
+   * - each walk ahead of it, for a message that meets the same conditions
+       (up to 7 behind a full queue of eight walk requests)
+     - at most 30 each
+   * - ``sni_tready`` low, while fewer than 16 names wait
+     - at most 1 for each cycle low
+   * - other contexts' fragments that each fill a gap across a word boundary
+       (two merge reads), sent at the full input rate
+     - at most 4
+
+A longer name, fields ahead of the extensions block that reach past byte 64,
+extensions ahead of server_name and other patterns of merge reads also add to
+the time, by an amount that is not specified. A fragment's merge read or write
+always goes before the walk (section Where requests meet), so a sustained run
+of merge reads on one read path holds the name back for as long as it lasts.
 
 Registers
 ---------

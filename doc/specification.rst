@@ -252,8 +252,13 @@ The walk of a completed message is requested in the cycle after the last
 word write of that message was presented, once no queue entry and no open
 word of its context remain. A record cut short after COMPLETE requests a walk
 with the cut flag at once, and the walker then sends status 2 without
-reading. Up to four walk requests wait in completion order, and segment
-intake stops only while four are waiting. Because a packet carries one
+reading. Up to eight walk requests wait in completion order, and segment
+intake stops only while eight are waiting. A request whose last word needs a
+merge read holds its entry for ``BANK_READ_LATENCY`` + 6 = 9 cycles from its
+segment's take (push, read pick, request, three cycles of read, write pick,
+release), and a packet of one beat and one record is allowed two cycles, so
+five entries keep up with such packets and eight leave room for a read that
+waits for its path. Because a packet carries one
 context and a context is busy from its COMPLETE to its release, at most one
 walk request joins in a cycle, and a packet of one short whole message leaves
 the intake running. A stored fragment overwrites held bytes at the same offsets, so a
@@ -338,13 +343,18 @@ cases, each within the allowance:
   different words) are taken at four or more every seven cycles, the rate
   that the write queue allows (section Write side), against 1.84 cycles for the
   shortest such record.
+- segment intake stops while eight walk requests wait (section Write side).
+  Single-beat packets whose record completes its message with a merge read of
+  the last word hold a request for nine cycles each, so they are taken at five
+  every nine cycles, against two cycles a packet. With four requests they
+  were taken at four every nine cycles, below the allowance.
 
 The testbench measures the allowance on these patterns and on the sustained
 workload (Testbench, section Figures). Every figure is 100 times the beats
 plus the handshake records over the cycles taken, so the requirement is met at
 100 or more. The figures below are from the bench check of sign-off
 (``signoff run --only design,bench``) on the RTL with the two read paths and
-the queue of walk requests, and are the same in both revisions. The figures
+the queue of eight walk requests, and are the same in both revisions. The figures
 of the frozen RTL (commit 039ca63), which had one read path, are in the run
 record Sign-off of the frozen RTL.
 
@@ -356,7 +366,7 @@ record Sign-off of the frozen RTL.
      - measured
    * - ``throughput_pct``
      - sustained workload, two runs
-     - 119.76, 122.11
+     - 117.48, 121.67
    * - ``throughput_short_pct``
      - 27-byte records with nothing held beside them
      - 166.96
@@ -372,8 +382,57 @@ record Sign-off of the frozen RTL.
      - packets that each hold one whole 103-byte ClientHello
      - 125.00 (64 beats and 16 records in 64 cycles)
 
+   * - ``throughput_complete_merge_pct``
+     - single-beat packets, each with one 26-byte record that completes its
+       message with byte 50, whose word needs a merge read
+     - 102.44 (63 beats and 63 records in 123 cycles)
+
 The locked goal holds ``throughput_pct`` at 100 or more, and the testbench
-fails a run in which any of the other figures is below 100.
+fails a run in which any of the other figures is below 100. The last window
+is held near 100 by the state port, since every packet's first record reads
+the state while the records before it write theirs (three packets, then three
+cycles held). With four walk requests it gave 97.67 (129 cycles).
+
+Name latency
+~~~~~~~~~~~~
+
+Spicebush-HRE interface gives the time from a COMPLETE to the first beat of
+its name (section Server names). The walker takes one walk at a time, in
+completion order, so a name behind other walks waits for each of them. A walk
+of a message with ``server_name`` as its first extension, the extensions block
+starting before byte 64 and a name of at most 16 bytes takes at most 30
+cycles from the walker taking it to the walker being free again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - walk taken, first read requested
+     - 1
+   * - first word read and its neighbour, into the window
+     - 5
+   * - seven fields, from the session id to the server name entry, each
+       fetched and executed from the window
+     - 14
+   * - at most two name words copied, with a read of the next word
+     - 6
+   * - descriptor queued and walker idle
+     - 4
+
+A name behind k such walks is therefore valid at most 30 k cycles after the
+limit of an idle block. Behind a full walk request queue, k is 7. The SNI
+queue holds 256 name words and 16 descriptors, so while fewer than 16 names
+wait the walker never waits for ``sni_tready``, and each cycle with
+``sni_tready`` low delays a name's first beat by at most one cycle.
+
+The walker's read yields to a merge read on its path and to a fragment's
+write to its macro (section Write side), so merge reads of other contexts add
+to the time. With the gap-filling records of ``throughput_two_reads_pct``,
+which take both read paths in four of every seven cycles, the first read of a
+103-byte message waits up to four cycles. Under a sustained run of merge reads
+on one path the walker waits for as long as the run lasts, so no bound is
+given for other patterns.
 
 Resets
 ------
