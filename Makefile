@@ -160,12 +160,15 @@ ci: eco-rtl
 ci-flow: synth place equiv early check-floorplan eco-equiv
 
 # Both revisions to GDS, the project's own checks, then every sign-off check of each, with
-# the main figures recorded in runs/signoff.csv
+# the main figures recorded in runs/signoff.csv, and the hand-off constraints against the
+# constraints that each sign-off run read
 RECORD ?= --record
 .PHONY: signoff
-signoff: gds checks netlist-sims check-handoff check-handoff-broken eco eco-checks
+signoff: gds eco checks netlist-sims handoff check-handoff check-handoff-broken eco-checks
 	signoff run signoff/$(TOP).toml $(RECORD)
 	signoff run signoff/$(TOP)_eco.toml $(RECORD)
+	$(MAKE) check-handoff-signoff
+	$(ECO_MAKE) check-handoff-signoff
 
 clean:
 	rm -rf $(BUILD)

@@ -4,9 +4,12 @@
 import argparse
 import bisect
 import csv
+import hashlib
 import os
 import re
 import sys
+
+import signoff_config
 
 # Clock of each interface, by port prefix
 PORT_CLOCKS = {"rec_": "core_clk", "vrd_": "core_clk", "sni_": "core_clk", "csr_": "ctl_clk"}
@@ -14,11 +17,17 @@ PORT_CLOCKS = {"rec_": "core_clk", "vrd_": "core_clk", "sni_": "core_clk", "csr_
 # Supply pins and their use in the abstract
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
-# Clock periods of each mode, in ns
-MODE_PERIODS = {"func": {"core_clk": 1.176, "ctl_clk": 2.352}, "shift": {"core_clk": 10.0, "ctl_clk": 10.0}}
+# Clocks that each mode creates on their own ports
+CLOCKS = ["core_clk", "ctl_clk"]
 
-# Time outside the block of each interface, in ns
-PORT_BUDGETS = {"rec_": 0.470, "vrd_": 0.470, "sni_": 0.590, "csr_": 1.060}
+# Largest difference in ps between a view's arc and the layout's own figure. The views'
+# hold checks read up to 6.1 ps above the layout's (pessimistic) at SS.
+ARC_TOLERANCE = {"setup": 3.0, "hold": 3.0, "late": 3.0, "early": 3.0}
+HOLD_PESSIMISM = 8.0
+
+# Largest share of the slow view's clock-to-output that the fast view may reach. A fast
+# view written with the slow corner also loaded comes near 1.
+FAST_SHARE = 0.8
 
 # Clock of the ports that the constraints time, scan included
 SDC_PORT_CLOCKS = dict(PORT_CLOCKS, scan_="core_clk")
@@ -337,18 +346,31 @@ def read_lef(path):
 
 
 def read_timed_ports(path):
-    """Setup and hold slack of each port of the layout, None where it is not timed."""
-    timed = {}
+    """Clocks and ports as the layout times them at one corner: each clock's period and the
+    arrival of its port budgets' reference, and each port's clock, slacks and its figures in
+    the terms of the view's arcs (setup and hold, or late and early clock-to-output)."""
+    clocks = {}
+    ports = {}
+
+    def value(text):
+        return None if text in ("-", "INF", "Inf", "inf", "-Inf") else float(text)
+
     with open(path) as file:
         for number, line in enumerate(file, 1):
             words = line.split()
-            if len(words) != 4:
+            if len(words) == 6 and words[0] == "clock":
+                clocks[words[1]] = {"period": float(words[2]), "mean": float(words[3]),
+                                    "late": float(words[4]), "early": float(words[5])}
+            elif len(words) == 8 and words[0] == "port":
+                name, direction, clock = words[1:4]
+                ports[name] = {"direction": direction, "clock": None if clock == "-" else clock,
+                               "slack_max": value(words[4]), "slack_min": value(words[5]),
+                               "late": value(words[6]), "early": value(words[7])}
+            else:
                 raise ValueError(f"{path}:{number}: unparsed line {line.strip()!r}")
-            name, _, slack_max, slack_min = words
-            timed[name] = tuple(None if value == "INF" else float(value) for value in (slack_max, slack_min))
-    if not timed:
-        raise ValueError(f"{path}: no ports")
-    return timed
+    if not ports or not clocks:
+        raise ValueError(f"{path}: no ports or no clocks")
+    return clocks, ports
 
 
 def sdc_words(command):
@@ -402,18 +424,47 @@ def time_scale(text):
     return float(found.group(1) or 1) * TIME_UNITS[found.group(2)]
 
 
-def check_sdc(mode, path, ports, default_unit, fail):
-    """Clocks of the mode and delays on every timed port of a hand-off SDC."""
-    label = f"SDC {mode}"
+def sdc_sources(path):
+    """Files and digests that the first lines of a hand-off SDC name as read."""
+    sources = []
+    with open(path) as file:
+        for line in file:
+            found = re.match(r"# read (\S+) sha256 ([0-9a-f]{64}) from (\S+)$", line.rstrip("\n"))
+            if found:
+                sources.append((found.group(3), found.group(2)))
+            elif not line.startswith("#"):
+                break
+    return sources
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        digest.update(file.read())
+    return digest.hexdigest()
+
+
+def check_sdc(label, mode, path, files, config, ports, default_unit, fail):
+    """Sources, clocks of the mode and delays on every timed port of a hand-off SDC, against
+    the files and the limits of the sign-off configuration."""
     if not os.path.isfile(path):
         fail(f"{label}: {path} is missing")
         return
-    print(f"check: reading the {mode} constraints {path}")
+    print(f"check: reading the {label} constraints {path}")
     faults = []
 
     def fault(message):
         faults.append(message)
         fail(f"{label}: {message}")
+
+    # Exactly the files that sign-off reads for the mode, as they stand now
+    sources = sdc_sources(path)
+    if [name for name, _ in sources] != files:
+        fault(f"written from {' '.join(name for name, _ in sources) or 'no named file'}, "
+              f"the sign-off configuration reads {' '.join(files)}")
+    for name, digest in sources:
+        if os.path.isfile(name) and sha256(name) != digest:
+            fault(f"written from another version of {name}")
 
     unit = default_unit
     clocks = {}
@@ -471,23 +522,26 @@ def check_sdc(mode, path, ports, default_unit, fail):
         return
     print(f"check: {path} counts time in units of {unit * 1000:g} ps")
 
-    # Clocks of the mode
-    for name, period in MODE_PERIODS[mode].items():
+    # Clocks of the mode, with the periods of the sign-off configuration
+    for name in CLOCKS:
         found = clocks.get(name, [])
-        expected = period / unit
-        if not found:
+        period = signoff_config.clock_period(config, name, mode)
+        if period is None:
+            fault(f"the sign-off configuration gives {name} no period in mode {mode}")
+        elif not found:
             fault(f"no create_clock of {name}")
         elif len(found) > 1:
             fault(f"{name} is created {len(found)} times")
-        elif found[0][0] is None or abs(found[0][0] - expected) > 0.5e-3 / unit:
-            fault(f"{name} has a period of {found[0][0]}, expected {expected:g} ({period:g} ns)")
+        elif found[0][0] is None or abs(found[0][0] * unit - period) > 0.5e-3:
+            fault(f"{name} has a period of {found[0][0]}, the sign-off configuration gives {period:g} ns")
         elif found[0][1] != [name]:
             fault(f"{name} is created on {found[0][1]}, expected the port {name}")
-    for name in sorted(set(clocks) - set(MODE_PERIODS[mode]), key=str):
+    for name in sorted(set(clocks) - set(CLOCKS), key=str):
         fault(f"clock {name} is not a clock of the mode")
 
-    # Delays on the interface ports
+    # Delays on the interface ports, against the budgets of the sign-off configuration
     timed = 0
+    budgets = {}
     for name, direction in sorted(ports.items()):
         prefix = next((prefix for prefix in SDC_PORT_CLOCKS if name.startswith(prefix)), None)
         if prefix is None:
@@ -495,7 +549,11 @@ def check_sdc(mode, path, ports, default_unit, fail):
         kind = "input" if direction == "input" else "output"
         other = "output" if kind == "input" else "input"
         timed += 1
-        for side in ("max", "min"):
+        budget = signoff_config.port_budget(config, name, kind, mode)
+        if budget is None:
+            fault(f"the sign-off configuration gives {name} no {kind} budget in mode {mode}")
+            continue
+        for side, limit in zip(("min", "max"), budget):
             found = delays.get((name, kind, side), [])
             if not found:
                 fault(f"{name} has no {side} {kind} delay")
@@ -503,15 +561,60 @@ def check_sdc(mode, path, ports, default_unit, fail):
             if [clock for clock, _ in found] != [SDC_PORT_CLOCKS[prefix]]:
                 fault(f"{name} has its {side} {kind} delay from {[clock for clock, _ in found]}, "
                       f"expected {SDC_PORT_CLOCKS[prefix]} alone")
-            budget = PORT_BUDGETS.get(prefix)
-            if side == "max" and budget is not None and abs(found[0][1] * unit - budget) > 0.5e-3:
-                fault(f"{name} has a max {kind} delay of {found[0][1] * unit:.3f} ns, expected {budget:.3f} ns")
-            if (name, other, side) in delays:
-                fault(f"{name} is an {kind} and has an {other} delay")
+            value = found[0][1] * unit
+            if side == "max" and abs(value - limit) > 0.5e-3:
+                fault(f"{name} has a max {kind} delay of {value:.3f} ns, the sign-off configuration "
+                      f"gives {limit:.3f} ns")
+            elif side == "min" and value > limit + 0.5e-3:
+                fault(f"{name} has a min {kind} delay of {value:.3f} ns, above the sign-off "
+                      f"configuration's {limit:.3f} ns")
+            budgets.setdefault((prefix, kind, side), set()).add(round(value * 1000, 1))
+        if (name, other, "max") in delays or (name, other, "min") in delays:
+            fault(f"{name} is an {kind} and has an {other} delay")
     if not faults:
-        periods = " and ".join(f"{name} {period / unit:g}" for name, period in MODE_PERIODS[mode].items())
-        print(f"PASS {label}: clocks {periods} in the file's units, input and output delays on all "
-              f"{timed} interface and scan port bits")
+        periods = " and ".join(f"{name} {signoff_config.clock_period(config, name, mode) / unit:g}" for name in CLOCKS)
+        print(f"PASS {label}: read from {' '.join(files)}, clocks {periods} in the file's units, "
+              f"the sign-off budgets on all {timed} interface and scan port bits")
+    return budgets
+
+
+def compare_effective(label, path, effective, fail):
+    """The commands of a hand-off SDC against the constraints that a sign-off run read, with
+    times in ns and values rounded to a tenth of a picosecond."""
+    if not os.path.isfile(effective):
+        fail(f"{label}: sign-off's constraints {effective} are missing")
+        return
+
+    def commands(file, scale):
+        found = set()
+        for _, words in read_sdc(file):
+            if words[0] == "current_design":
+                continue
+            normal = []
+            for word in words:
+                # Each run names the register nearest the mean clock arrival under its own
+                # extraction, so the reference pins may differ between the two
+                if normal and normal[-1] == "-reference_pin":
+                    word = "REFERENCE"
+                if re.fullmatch(r"-?\d+\.\d+", word):
+                    number = float(word) * scale if words[0] not in ("set_timing_derate", "set_load") else float(word)
+                    word = f"{number:.4f}"
+                normal.append(word)
+            found.add(" ".join(normal))
+        return found
+
+    ours = commands(path, 1e-3)
+    theirs = commands(effective, 1.0)
+    missing = sorted(theirs - ours)
+    extra = sorted(ours - theirs)
+    for line in missing[:5]:
+        fail(f"{label}: sign-off read {line[:160]}, which the hand-off SDC lacks")
+    for line in extra[:5]:
+        fail(f"{label}: the hand-off SDC holds {line[:160]}, which sign-off did not read")
+    if missing or extra:
+        fail(f"{label}: {len(missing)} commands of {effective} missing and {len(extra)} others")
+    else:
+        print(f"PASS {label}: the same {len(ours)} commands as sign-off's {effective}")
 
 
 def check_pins(path, ports, lef_pins, die, fail):
@@ -615,14 +718,16 @@ def main():
     parser.add_argument("--netlist", help="final netlist, whose ports must equal the RTL's")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF, for the die")
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--slow", required=True, help="slow corner timing view")
-    parser.add_argument("--fast", required=True, help="fast corner timing view")
-    parser.add_argument("--slow-ports", required=True, help="ports and slacks of the slow corner's layout")
-    parser.add_argument("--fast-ports", required=True, help="ports and slacks of the fast corner's layout")
+    parser.add_argument("--config", required=True, help="sign-off configuration, for its modes and budgets")
+    parser.add_argument("--views", nargs="+", required=True, metavar="CORNER=FILE",
+                        help="timing view of each corner, slow, typical and fast")
+    parser.add_argument("--ports", nargs="+", required=True, metavar="CORNER=FILE",
+                        help="the layout's timing of the ports at each corner")
     parser.add_argument("--blocked-layers", nargs="+", default=[], help="layers the abstract must block over the die")
-    parser.add_argument("--load", type=float, default=4.0, help="output load for the reported arcs, fF")
-    parser.add_argument("--ports", nargs="*", default=[], help="ports whose arcs are reported")
-    parser.add_argument("--sdc", nargs="+", default=[], metavar="MODE=FILE", help="hand-off SDC of each mode")
+    parser.add_argument("--load", type=float, default=4.0, help="output load for the clock-to-output arcs, fF")
+    parser.add_argument("--sdc", nargs="+", default=[], metavar="MODE:CORNER=FILE",
+                        help="hand-off SDC of each mode at each corner")
+    parser.add_argument("--signoff-out", help="folder of a sign-off run, whose constraints the SDC files must equal")
     parser.add_argument("--pins", required=True, help="pin order of the final layout")
     args = parser.parse_args()
     faults = []
@@ -682,12 +787,37 @@ def main():
     if not missing and macro == args.top:
         print(f"PASS LEF: {len(ports)} ports and {len(SUPPLIES)} supply pins")
 
-    # Timing views
+    # Sign-off configuration
+    config = signoff_config.read_config(args.config)
+    modes = signoff_config.modes(config)
+    read = ", ".join(f"{mode} from {' '.join(files)}" for mode, files in modes)
+    print(f"check: {args.config} reads {read}")
+
+    def pairs(entries, option):
+        found = {}
+        for entry in entries:
+            key, _, path = entry.partition("=")
+            if not path:
+                fail(f"{option} {entry} is not KEY=FILE")
+            found[key] = path
+        return found
+
+    view_files = pairs(args.views, "--views")
+    port_files = pairs(args.ports, "--ports")
+    corners = list(signoff_config.CORNERS)
+    for corner in corners:
+        if corner not in view_files or corner not in port_files:
+            fail(f"views: no {corner} view or layout timing given")
+
+    # Timing views, each against the layout's own timing of its corner, in the main mode
+    main_mode = modes[0][0]
     views = {}
-    ports_files = {"slow": args.slow_ports, "fast": args.fast_ports}
-    for corner, path in (("slow", args.slow), ("fast", args.fast)):
-        print(f"check: reading the {corner} view {path}")
-        view = TimingView(path, args.top)
+    layouts = {}
+    for corner in corners:
+        if corner not in view_files or corner not in port_files:
+            continue
+        print(f"check: reading the {corner} view {view_files[corner]}")
+        view = TimingView(view_files[corner], args.top)
         views[corner] = view
         faults_before = len(faults)
         for name, direction in sorted(ports.items()):
@@ -695,108 +825,158 @@ def main():
                 fail(f"{corner} view: port {name} missing")
             elif view.pins[name].attributes.get("direction") != direction:
                 fail(f"{corner} view: port {name} is {view.pins[name].attributes.get('direction')}, expected {direction}")
-        timed = read_timed_ports(ports_files[corner])
+        clocks, timed = read_timed_ports(port_files[corner])
+        layouts[corner] = (clocks, timed)
         untimed = []
+        compared = 0
         for name, clock in sorted(clocked.items()):
             if name not in timed:
-                fail(f"{corner} view: the layout's port list {ports_files[corner]} lacks {name}")
+                fail(f"{corner} view: the layout's port list {port_files[corner]} lacks {name}")
                 continue
             if name not in view.pins:
                 continue
-            slack_max, slack_min = timed[name]
-            if ports[name] == "output":
-                kinds = ["rising_edge"] if slack_max is not None or slack_min is not None else []
-            else:
-                kinds = (["setup_rising"] if slack_max is not None else []) + \
-                        (["hold_rising"] if slack_min is not None else [])
-            if not kinds:
+            layout = timed[name]
+            if layout["clock"] is None:
                 untimed.append(name)
-            for kind in kinds:
-                if not view.arcs(name, clock, kind):
+                continue
+            if layout["clock"] != clock:
+                fail(f"{corner} view: {name} is timed on {layout['clock']} in the layout, expected {clock}")
+                continue
+            if layout["slack_max"] is None or layout["slack_max"] < 0 or layout["slack_min"] is None \
+                    or layout["slack_min"] < 0:
+                fail(f"{corner} view: {name} misses its budget in the layout (slack {layout['slack_max']} "
+                     f"and {layout['slack_min']} ps)")
+            if ports[name] == "output":
+                measured = view.clock_to_output(name, clock, args.load)
+                arcs = (("late", None if measured is None else measured[0]),
+                        ("early", None if measured is None else measured[1]))
+            else:
+                arcs = (("setup", view.check(name, clock, "setup_rising")),
+                        ("hold", view.check(name, clock, "hold_rising")))
+            # The time that an input's arcs leave outside the block, counted from the arrival
+            # that its budget counts from, against the budget of the sign-off configuration
+            if ports[name] == "input" and None not in (arcs[0][1], arcs[1][1]) and clock in clocks:
+                budget = signoff_config.port_budget(config, name, "input", main_mode)
+                hold_margin, setup_margin = signoff_config.clock_uncertainty(config, clock, main_mode)
+                reference = clocks[clock]
+                outside = reference["period"] - 1000 * setup_margin - reference["late"] - arcs[0][1]
+                needed = arcs[1][1] + 1000 * hold_margin - reference["early"]
+                if budget is None:
+                    fail(f"{corner} view: the sign-off configuration gives {name} no budget")
+                elif outside < 1000 * budget[1] - 0.5:
+                    fail(f"{corner} view: {name} leaves {outside:.1f} ps outside the block, the sign-off "
+                         f"budget is {1000 * budget[1]:.1f} ps")
+                elif needed > 1000 * budget[0] + 0.5:
+                    fail(f"{corner} view: {name} needs {needed:.1f} ps of hold outside the block, the sign-off "
+                         f"budget gives {1000 * budget[0]:.1f} ps")
+            for (kind, arc), figure in zip(arcs, (layout["late"], layout["early"])):
+                if arc is None:
                     fail(f"{corner} view: port {name} has no {kind} arc from {clock}, which the layout times")
+                    continue
+                difference = arc - figure
+                high = HOLD_PESSIMISM if kind == "hold" else ARC_TOLERANCE[kind]
+                if difference > high or difference < -ARC_TOLERANCE[kind]:
+                    fail(f"{corner} view: {name} {kind} {arc:.1f} ps differs from the layout's {figure:.1f} ps")
+                compared += 1
         for prefix in PORT_CLOCKS:
             if all(name in untimed for name in clocked if name.startswith(prefix)):
                 fail(f"{corner} view: the layout times no {prefix} port, so its port list can't be right")
         if untimed:
             print(f"check: {len(untimed)} clocked port bits are not timed in the layout and need no arc: "
                   f"{bus_ranges(untimed)}")
-        for clock in sorted(set(PORT_CLOCKS.values())):
+        for clock in CLOCKS:
             if clock in view.pins and view.pins[clock].attributes.get("clock") != "true":
                 fail(f"{corner} view: {clock} is not a clock pin")
         if len(faults) == faults_before:
-            print(f"PASS {corner} view: library {view.library}, {len(view.pins)} pins, "
-                  f"arcs on all {len(clocked) - len(untimed)} clocked port bits that the layout times")
+            print(f"PASS {corner} view: library {view.library}, {len(view.pins)} pins, {compared} arcs on "
+                  f"{len(clocked) - len(untimed)} clocked port bits agree with the layout, which meets every budget")
 
-    # Fast view below the slow one
-    slower = 0
-    compared = 0
-    for name, clock in sorted(clocked.items()):
-        if ports[name] != "output" or any(name not in view.pins for view in views.values()):
+    # Faster corners below slower ones
+    for faster, slower in (("fast", "typical"), ("typical", "slow"), ("fast", "slow")):
+        if faster not in views or slower not in views:
             continue
-        slow = views["slow"].clock_to_output(name, clock, args.load)
-        fast = views["fast"].clock_to_output(name, clock, args.load)
-        if slow is None or fast is None:
-            continue
-        compared += 1
-        for side, slow_value, fast_value in zip(("late", "early"), slow, fast):
-            if fast_value >= slow_value:
-                slower += 1
-                fail(f"fast view: {name} {side} clock-to-output {fast_value:.1f} ps is not below the slow "
-                     f"view's {slow_value:.1f} ps")
-    if not compared:
-        fail("fast view: no clock-to-output to compare with the slow view")
-    elif not slower:
-        print(f"PASS fast view: clock-to-output below the slow view's on all {compared} outputs")
-    for clock in sorted(set(PORT_CLOCKS.values())):
-        slow = views["slow"].minimum_period(clock) if clock in views["slow"].pins else None
-        fast = views["fast"].minimum_period(clock) if clock in views["fast"].pins else None
-        if slow is None or fast is None:
-            fail(f"views: no minimum period of {clock}")
-        elif fast >= slow:
-            fail(f"fast view: minimum period of {clock} {fast:.1f} ps is not below the slow view's {slow:.1f} ps")
-        else:
-            print(f"PASS fast view: minimum period of {clock} {fast:.1f} ps, below the slow view's {slow:.1f} ps")
+        worse = 0
+        compared = 0
+        largest = 0.0
+        for name, clock in sorted(clocked.items()):
+            if ports[name] != "output" or any(name not in views[corner].pins for corner in (faster, slower)):
+                continue
+            low = views[faster].clock_to_output(name, clock, args.load)
+            high = views[slower].clock_to_output(name, clock, args.load)
+            if low is None or high is None:
+                continue
+            compared += 1
+            for side, high_value, low_value in zip(("late", "early"), high, low):
+                limit = FAST_SHARE * high_value if (faster, slower) == ("fast", "slow") else high_value
+                largest = max(largest, low_value / high_value)
+                if low_value >= limit:
+                    worse += 1
+                    fail(f"{faster} view: {name} {side} clock-to-output {low_value:.1f} ps is not below "
+                         f"{'0.8 of ' if limit != high_value else ''}the {slower} view's {high_value:.1f} ps")
+        if not compared:
+            fail(f"{faster} view: no clock-to-output to compare with the {slower} view")
+        elif not worse:
+            print(f"PASS {faster} view: clock-to-output below the {slower} view's on all {compared} outputs, "
+                  f"at most {100 * largest:.0f}% of it")
+        for clock in CLOCKS:
+            low = views[faster].minimum_period(clock) if clock in views[faster].pins else None
+            high = views[slower].minimum_period(clock) if clock in views[slower].pins else None
+            if low is None or high is None:
+                fail(f"views: no minimum period of {clock}")
+            elif low >= high:
+                fail(f"{faster} view: minimum period of {clock} {low:.1f} ps is not below the {slower} view's "
+                     f"{high:.1f} ps")
 
-    # Constraints of each mode, with the timing views' unit where the file sets none
-    files = {}
-    for entry in args.sdc:
-        mode, _, path = entry.partition("=")
-        if mode not in MODE_PERIODS or not path:
-            fail(f"SDC: {entry} names no mode of {' '.join(MODE_PERIODS)}")
-        files[mode] = path
-    unit = time_scale(views["slow"].time_unit) if views["slow"].time_unit else None
-    for mode in MODE_PERIODS:
-        if mode in files:
-            check_sdc(mode, files[mode], ports, unit, fail)
-        else:
-            fail(f"SDC {mode}: no file given")
+    # Constraints of each mode at each corner, with the timing views' unit where the file sets none
+    files = pairs(args.sdc, "--sdc")
+    unit = time_scale(views["slow"].time_unit) if "slow" in views and views["slow"].time_unit else None
+    budgets = {}
+    for mode, sources in modes:
+        for corner in corners:
+            label = f"SDC {mode} {corner}"
+            path = files.pop(f"{mode}:{corner}", None)
+            if path is None:
+                fail(f"{label}: no file given")
+                continue
+            found = check_sdc(label, mode, path, sources, config, ports, unit, fail)
+            for key, values in (found or {}).items():
+                budgets.setdefault((mode,) + key, set()).update(values)
+            if args.signoff_out:
+                effective = os.path.join(args.signoff_out, "timing", mode, signoff_config.CORNERS[corner],
+                                         "effective.sdc")
+                compare_effective(label, path, effective, fail)
+    for key in files:
+        fail(f"SDC {key}: not a mode and corner of the sign-off configuration")
 
     # Pin order
     check_pins(args.pins, ports, pins, (width, height), fail)
 
-    # Example arcs
-    if args.ports:
-        print(f"check: arcs at an ideal clock edge, outputs at {args.load:g} fF, in ps")
-        print(f"  {'port':<14} {'arc':<22} {'slow':>8} {'fast':>8}")
-    for name in args.ports:
-        clock = port_clock(name)
-        if name not in ports or clock is None:
-            fail(f"report: {name} is not a clocked port")
-            continue
-        if ports[name] == "output":
-            rows = [("clock-to-output late", lambda view: view.clock_to_output(name, clock, args.load), 0),
-                    ("clock-to-output early", lambda view: view.clock_to_output(name, clock, args.load), 1)]
-        else:
-            rows = [("setup", lambda view: view.check(name, clock, "setup_rising"), None),
-                    ("hold", lambda view: view.check(name, clock, "hold_rising"), None)]
-        for label, measure, index in rows:
-            values = []
-            for corner in ("slow", "fast"):
-                value = measure(views[corner]) if name in views[corner].pins else None
-                if value is not None and index is not None:
-                    value = value[index]
-                values.append("-" if value is None else f"{value:.1f}")
-            print(f"  {name:<14} {label:<22} {values[0]:>8} {values[1]:>8}")
+    # Worst arcs of each interface, in ps
+    if views:
+        print(f"check: worst arcs of each interface at an ideal clock edge, outputs at {args.load:g} fF, in ps")
+        print(f"  {'ports':<16} {'arc':<22} " + " ".join(f"{corner:>8}" for corner in views))
+        for prefix, clock in PORT_CLOCKS.items():
+            for direction, kinds in (("input", ("setup", "hold")), ("output", ("late", "early"))):
+                names = [name for name in clocked if name.startswith(prefix) and ports[name] == direction
+                         and all(layouts[corner][1].get(name, {}).get("clock") for corner in views)]
+                if not names:
+                    continue
+                for kind in kinds:
+                    values = []
+                    for corner, view in views.items():
+                        if direction == "input":
+                            arcs = [view.check(name, clock, f"{kind}_rising") for name in names]
+                        else:
+                            arcs = [view.clock_to_output(name, clock, args.load)[kind == "early"] for name in names]
+                        arcs = [arc for arc in arcs if arc is not None]
+                        values.append((min if kind == "early" else max)(arcs) if arcs else None)
+                    label = {"late": "clock-to-output late", "early": "clock-to-output early"}.get(kind, kind)
+                    print(f"  {prefix + ' ' + direction + 's':<16} {label:<22} "
+                          + " ".join("-".rjust(8) if value is None else f"{value:8.1f}" for value in values))
+        for corner, (clocks, _) in layouts.items():
+            print("  " + ", ".join(f"{clock} at {corner}: budgets count from {entry['late']:.1f} ps (late) "
+                                   f"and {entry['early']:.1f} ps (early), mean arrival {entry['mean']:.1f} ps"
+                                   for clock, entry in clocks.items()))
 
     if faults:
         print(f"HANDOFF CHECK FAIL: {len(faults)} faults")

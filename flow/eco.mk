@@ -13,7 +13,7 @@ ECO_LAYOUT_ENV := RESULTS_DIR=$(ECO_BUILD) ECO_FLAVOR=L
 
 # The ECO revision's own make runs: the base rules in the ECO's folder, with its layout
 # taken as built, so that they never start the base flow there
-ECO_MAKE = $(MAKE) ECO_REVISION=1 BUILD=$(ECO_BUILD) 'RTL_FILES=$(ECO_RTL_FILES)' \
+ECO_MAKE = $(MAKE) ECO_REVISION=1 BUILD=$(ECO_BUILD) 'RTL_FILES=$(ECO_RTL_FILES)' SIGNOFF_CONFIG=signoff/$(TOP)_eco.toml \
   $(foreach file,$(ECO_FINAL) $(ECO_BUILD)/final.gds $(ECO_BUILD)/scan_chains.txt,-o $(file))
 
 .PHONY: eco-rtl eco-synth eco-layout eco-gds eco-equiv eco-equiv-routed eco-checks eco eco-signoff
@@ -95,6 +95,15 @@ $(ECO_ROUTED_EQUIV_DIR)/pass: $(ECO_STAMPS)/equiv_routed.hash
 	  constants=scan_en=0 remove=scan_out 'reset=core_rst_n=0 ctl_rst_n=0' \
 	  'libs=$(LIBS_SS) $(MACRO_LIBS) $(CLOCK_LIBS_SS)' 'rtl=$(ECO_RTL_FILES)'
 	touch $@
+
+# Hand-off views of the ECO revision beside the base revision's, and their checks
+.PHONY: eco-handoff eco-check-handoff
+handoff: eco-handoff
+check-handoff: eco-check-handoff
+eco-handoff:
+	$(ECO_MAKE) handoff
+eco-check-handoff:
+	$(ECO_MAKE) check-handoff
 
 # The project's own checks of the ECO revision's layout and netlist
 eco-checks: $(ECO_FINAL) $(ECO_BUILD)/final.gds eco-equiv-routed

@@ -64,99 +64,170 @@ if {$view eq "abstract"} {
   exit
 }
 
-# Constraints of one mode, as the flow reads them on the final layout
-# The timer writes them out, so that the port budgets that the helper procedures place
-# at the mean clock arrival name a register's clock pin and no helper or path.
-if {$view in {func shift}} {
-  load_stage_corners final
-  foreach corner {slow fast} {
+# Corners as sign-off names them, with the libraries of each
+set corners {slow {SS slow} typical {TT typical} fast {FF fast}}
+
+# Load the final layout with one corner's libraries and parasitics
+# One corner a session, because with several loaded the fast corner takes the slow
+# corner's delays in places and the fast view would hide hold misses at the top.
+# The broken check loads the slow corner beside the fast one instead.
+proc load_corner {view} {
+  set loaded [list $view]
+  if {[info exists ::env(HANDOFF_MIXED)]} {
+    set loaded [list slow $view]
+  }
+  define_corners {*}$loaded
+  foreach corner $loaded {
+    set tag [lindex [dict get $::corners $corner] 0]
+    foreach file [concat $::env(LIBS_$tag) $::env(CLOCK_LIBS_$tag) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $::env(RESULTS_DIR)/final.odb
+  foreach corner $loaded {
     read_spef -corner $corner $::env(RESULTS_DIR)/final.spef
   }
-  set top [[ord::get_db_block] getName]
-  set ::clock_tree_built 1
-  read_constraints $view
+}
 
-  # Hold scan shift off again in the functional mode, since read_constraints frees it for repair
-  if {$view eq "func"} {
-    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+# Read a mode's constraints as sign-off reads them: the files of its sign-off
+# configuration in order, from the project's root, with the clock tree built and the
+# sign-off variables set. Stop on any line that matches nothing.
+proc read_mode {mode view files} {
+  lassign [dict get $::corners $view] tag role
+  foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $tag SIGNOFF_ROLE $role] {
+    set ::$name $value
+    set ::env($name) $value
   }
+  set ::clock_tree_built 1
+  utl::teeStringBegin
+  foreach file $files {
+    read_sdc $file
+  }
+  set log [utl::teeStringEnd]
+  set faults [regexp -all -inline -line {^\[WARNING STA-(?!1122\])\d+\].*$} $log]
+  if {[llength $faults]} {
+    puts [join $faults "\n"]
+    error "handoff: [llength $faults] lines of $files match nothing or do nothing"
+  }
+}
 
-  write_sdc -no_timestamp $views/${top}_$view.sdc
-  puts "handoff: wrote the $view constraints of $top"
+# Constraints of one mode at one corner, exactly as sign-off reads them
+# The timer writes them out, so that the port budgets that the helper places at the mean
+# clock arrival name the clock pin of the register nearest that mean at this corner, and
+# the file calls no procedure. The first lines name the files read and their digests.
+if {[string match sdc_* $view]} {
+  lassign [split $view _] - mode corner
+  load_corner $corner
+  set top [[ord::get_db_block] getName]
+  set files $::env(HANDOFF_SDC_$mode)
+  read_mode $mode $corner $files
+  set file $views/${top}_${mode}_$corner.sdc
+  write_sdc -no_timestamp -digits 6 $file.body
+  set stream [open $file w]
+  puts $stream "# $top constraints, mode $mode, corner $corner"
+  foreach source $files {
+    puts $stream "# read [file tail $source] sha256 [lindex [exec sha256sum $source] 0] from $source"
+  }
+  set body [open $file.body]
+  puts -nonewline $stream [read $body]
+  close $body
+  close $stream
+  file delete $file.body
+  puts "handoff: wrote the $mode constraints of $top at the $corner corner from $files"
   exit
 }
 
 # Timing view of one corner
-# Each corner has a session of its own, because with several corners loaded the fast
-# model takes some of its figures (the minimum period) from the slow corner.
-if {$view ni {slow fast}} {
+if {![dict exists $corners $view]} {
   error "handoff: unknown view $view"
 }
-set corner_tag [dict get {slow SS fast FF} $view]
-define_corners $view
-foreach file [concat $::env(LIBS_$corner_tag) $::env(CLOCK_LIBS_$corner_tag) $::env(MACRO_LIBS)] {
-  read_liberty -corner $view $file
-}
-read_db $::env(RESULTS_DIR)/final.odb
-read_spef -corner $view $::env(RESULTS_DIR)/final.spef
+load_corner $view
 set top [[ord::get_db_block] getName]
 
-# Read the functional constraints without the input drivers
-set ::clock_tree_built 1
+# Read the functional constraints without the input drivers, since the model may count
+# the clock port's driver into every arc
 set ::hre_views 1
-read_constraints
+read_mode func $view $::env(HANDOFF_SDC_func)
 
-# Hold scan shift off again, since read_constraints frees it for repair
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+set library $views/${top}_$view.lib
+if {[info exists ::env(HANDOFF_MIXED)]} {
+  set library $::env(HANDOFF_MIXED)
+}
+write_timing_model -corner $view -library_name ${top}_$view -cell_name $top $library
+puts "handoff: wrote the $view timing view of $top to $library"
+if {[info exists ::env(HANDOFF_MIXED)]} {
+  exit
+}
 
-write_timing_model -corner $view -library_name ${top}_$view -cell_name $top $views/${top}_$view.lib
-
-# Record the ports that the layout times, for the check of the views
+# Record what the layout gives each port, in the terms of the view's arcs
+# Slacks are as constrained. Each clock's line gives the late and early arrival at the
+# pin that its port budgets count from. The view's checks carry the derates of the
+# constraints and its delay arcs don't, so inputs are timed with derates and outputs
+# without. Clock uncertainty is in neither.
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 set stream [open $reports/handoff_ports_$view.txt w]
+foreach clock {core_clk ctl_clk} {
+  set reference [get_pins [lindex [at_mean_arrival $clock] end]]
+  puts $stream [format "clock %s %.2f %.2f %.2f %.2f" $clock [get_property [get_clocks $clock] period] \
+    [mean_clock_arrival $clock] [get_property $reference arrival_max_rise] [get_property $reference arrival_min_rise]]
+}
+set rows {}
 foreach port [get_ports *] {
-  puts $stream [join [list [get_full_name $port] [get_property $port direction] [get_property $port slack_max] \
-    [get_property $port slack_min]]]
+  set direction [get_property $port direction]
+  if {$direction ni {input output}} continue
+  lappend rows [list [get_full_name $port] $direction [get_property $port slack_max] [get_property $port slack_min]]
 }
-close $stream
-
-# Report the layout's own figures of a few ports in the terms of the view's arcs
-# The view's checks carry the derates of the constraints and its delay arcs don't, so the
-# inputs are timed with them and the outputs without. Uncertainty is left out of both.
 set_clock_uncertainty 0 [all_clocks]
-set figures {}
-foreach port $::env(HANDOFF_PORTS) {
-  set object [get_ports $port]
-  if {[get_property $object direction] ne "input"} continue
-  set setup {}
-  set hold {}
-  foreach edge {rise fall} {
-    set path [find_timing_paths -${edge}_from $object -path_delay max]
+
+# Take the worst of both edges for each port
+# An input's setup is the capture edge less the input's arrival and the slack, and its
+# hold the arrival less the slack, which is what the view's checks give.
+proc input_figures {port} {
+  set figures {}
+  foreach delay {max min} {
+    set path [find_timing_paths -from $port -path_delay $delay]
+    if {$path eq ""} {
+      return {}
+    }
     set start [get_property [lindex [get_property $path points] 0] arrival]
-    set period [get_property [get_property $path endpoint_clock] period]
-    lappend setup [expr {$period - $start - [get_property $path slack]}]
-    set path [find_timing_paths -${edge}_from $object -path_delay min]
-    set start [get_property [lindex [get_property $path points] 0] arrival]
-    lappend hold [expr {$start - [get_property $path slack]}]
+    set clock [get_property $path endpoint_clock]
+    if {$delay eq "max"} {
+      lappend figures [expr {[get_property $clock period] - $start - [get_property $path slack]}]
+    } else {
+      lappend figures [expr {$start - [get_property $path slack]}]
+    }
   }
-  lappend figures [format "%s setup %.1f hold %.1f" $port [tcl::mathfunc::max {*}$setup] [tcl::mathfunc::max {*}$hold]]
+  return [list [get_property $clock name] {*}$figures]
 }
+set clocks {}
+foreach row $rows {
+  lassign $row name direction
+  if {$direction eq "input"} {
+    dict set clocks $name [input_figures [get_ports $name]]
+  } else {
+    set path [find_timing_paths -to [get_ports $name] -path_delay max]
+    dict set clocks $name [expr {$path eq "" ? {} : [get_property [get_property $path endpoint_clock] name]}]
+  }
+}
+
+# Clock-to-output without derates
 unset_timing_derate
-foreach port $::env(HANDOFF_PORTS) {
-  set object [get_ports $port]
-  if {[get_property $object direction] ne "output"} continue
-  set late {}
-  set early {}
-  foreach edge {rise fall} {
-    lappend late [get_property [find_timing_paths -${edge}_to $object -path_delay max] arrival]
-    lappend early [get_property [find_timing_paths -${edge}_to $object -path_delay min] arrival]
+foreach row $rows {
+  lassign $row name direction slack_max slack_min
+  set figures [dict get $clocks $name]
+  if {$direction eq "output" && $figures ne ""} {
+    set port [get_ports $name]
+    lappend figures [get_property [find_timing_paths -to $port -path_delay max] arrival] \
+      [get_property [find_timing_paths -to $port -path_delay min] arrival]
   }
-  lappend figures [format "%s clock-to-output late %.1f early %.1f" $port [tcl::mathfunc::max {*}$late] \
-    [tcl::mathfunc::min {*}$early]]
+  if {$figures eq ""} {
+    set figures {- - -}
+  }
+  set values [lmap value [concat $slack_max $slack_min [lrange $figures 1 end]] {
+    expr {[string is double -strict $value] ? [format %.2f $value] : $value}
+  }]
+  puts $stream [join [list port $name $direction [lindex $figures 0] {*}$values]]
 }
-set stream [open $reports/handoff_layout_$view.txt w]
-puts $stream [join $figures "\n"]
 close $stream
-puts "handoff: layout figures of the $view view's example ports, in ps"
-puts [join $figures "\n"]
+puts "handoff: recorded the layout's timing of [llength $rows] ports at the $view corner"
