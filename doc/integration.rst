@@ -19,7 +19,60 @@ record Second whole sign-off run and RTL freeze, commit 039ca63). Take the
 pin positions from the LEF of the hand-off.
 
 Signals use M1 to M7 inside the block. M8 and M9 carry only the supply mesh,
-whose M9 straps are the supply pins.
+whose M9 straps are the supply pins. The LEF blocks M1 to M7 over the whole
+die, so route nothing of the chip's across the block below M8. On M8 and M9 it
+blocks only the block's own straps (1.6 um wide, 50 um apart for each rail),
+and you may route between them. The block needs no halo of its own beyond
+the die, because the core already lies 2.160 um inside its west and east
+edges and 1.620 um inside its north and south edges.
+
+Layout figures
+--------------
+
+Every figure below that these notes quote comes from the layout of commit
+5194cec and its sign-off (run record Walk request queue and sign-off of both
+revisions, run 010). The two revisions share them unless a row says
+otherwise. Figures marked as estimates rest on the memory macros, whose
+Liberty is a typical view only and whose GDS is an outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - ``core_clk`` insertion and skew, macro clock pins included
+     - 287.9 ps and 33.4 ps at SS, 196.6 ps and 27.1 ps at FF
+     - the project's clock check (``make checks``)
+   * - ``ctl_clk`` insertion and skew
+     - 65.1 ps and 6.2 ps at SS, 41.9 ps and 4.8 ps at FF
+     - the project's clock check
+   * - mean clock arrival at the registers, from which the port budgets count
+     - ``core_clk`` 263.8 ps at SS, 207.6 ps at TT, 178.5 ps at FF;
+       ``ctl_clk`` 61.1, 46.5 and 39.3 ps
+     - sign-off, timing (with the BUFx4 driver on the clock pins)
+   * - setup and hold, functional mode
+     - +112.3 ps at SS (ECO revision +103.1 ps), +8.8 ps hold at FF
+     - sign-off, slack
+   * - power on the workload, TT, 850 MHz
+     - 117.7 mW: memory macros 100.5 mW (estimate), combinational 6.9,
+       sequential 5.8, clock 4.4; leakage 2.7 mW of the total
+     - sign-off, power
+   * - supply current
+     - about 168 mA into VDD and out of VSS (117.7 mW at 0.7 V)
+     - from the power above
+   * - static IR drop, bump to cells
+     - 1.660% (11.6 mV) on VDD and 1.813% (12.7 mV) on VSS, against the
+       block's share of 2% (14 mV) per rail; ECO revision 1.661% and 1.813%
+     - sign-off, ir, with the feed points below
+   * - scan chains
+     - 8 chains of 1,869 and 1,870 flops, 2 lockup latches
+     - the project's scan check
+
+The flow's own timing of the same layout reads the tree a little
+differently (302.3 ps of ``core_clk`` insertion at SS in its final report),
+because it takes the latest arrival over its two loaded corners. Balance
+against the figures of the table.
 
 Ports and sides
 ---------------
@@ -101,12 +154,15 @@ block's pins, because the block times the paths between them as ordinary
 single-cycle paths. ``csr_`` is timed on ``ctl_clk`` at the boundary, so
 drive and sample it on that clock. Both trees start at the pins in the north
 gap and are built to an insertion delay of at most 350 ps with skew within
-80 ps, so that the block balances with its neighbours. On the layout of
-commit 5194cec (run record Walk request queue and sign-off of both
-revisions, the project's clock check), ``core_clk`` has 287.9 ps of insertion
-and 33.4 ps of skew at SS, and 196.6 ps and 27.1 ps at FF, macro clock pins
-included. ``ctl_clk`` has 65.1 ps and 6.2 ps at SS. The ECO keeps the trees
-as they are.
+80 ps, so that the block balances with its neighbours. Their insertion
+delay and skew at SS and FF are in the table of layout figures. The ECO keeps
+the trees as they are.
+
+Balance the classifier's and the policy engine's registers to the block's
+mean clock arrival at each corner (also in that table), because every port
+budget counts from it. In the timing views the arcs start at the clock pins
+and include the block's tree, so a top that balances its own clock to that
+mean sees each port with exactly its budget.
 
 In shift mode both clocks run at 10 ns.
 
@@ -134,11 +190,30 @@ directions (M8 straps below them run the other way).
 
 The static drop was planned against bumps at 50 um per rail on M9, each bump
 where an M8 and an M9 strap of its rail cross, and the VSS bumps shifted by
-half a pitch in x and y. If the chip's bumps are sparser, or land elsewhere
-over the block, the block's drop must be checked again. The block's limit of
-2% per rail runs from the bump to the cells, with 3 mW for each 256x256 macro
-and 1 mW for each other macro, all active. The drop in the package and above
-the bumps belongs to the chip's own share of the budget, since the two add.
+half a pitch in x and y. Sign-off fed the grid at exactly these points,
+listed under ``[power]`` in ``signoff/hre_common.toml``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - feed points on M9, in um from the die's lower left corner
+     - count
+   * - VDD
+     - x = 39.66 + 50 i (i = 0 to 6), y = 39.12 + 50 j (j = 0 to 4)
+     - 35
+   * - VSS
+     - x = 14.66 + 50 i (i = 0 to 7), y = 14.12 + 50 j (j = 0 to 5)
+     - 48
+
+If the chip's bumps are sparser, or land elsewhere over the block, the
+block's drop must be checked again. The block's limit of 2% per rail runs
+from the bump to the cells, with 3 mW for each 256x256 macro and 1 mW for
+each other macro, all active. That 2% is the share of the chip's IR-drop
+budget that this level takes, and the drop in the package and above the
+bumps belongs to the chip's own share, since the two add. The power and the
+drop that the block reached on the workload are in the table of layout
+figures. The macros' share of both is an estimate.
 
 Scan
 ----
@@ -151,9 +226,7 @@ Scan
    * - chains
      - 8, ``scan_in[i]`` to ``scan_out[i]``
    * - length
-     - balanced, 1,869 and 1,870 flops a chain on the layout of commit
-       5194cec (run record Walk request queue and sign-off of both
-       revisions)
+     - balanced, given in the table of layout figures
    * - shift
      - 100 MHz on both clocks, ``scan_en`` = 1, ``scan_mode`` = 1
    * - capture
@@ -174,10 +247,12 @@ Hand-off views
 --------------
 
 The views below make up the hand-off of a revision. They are written from the
-final layout (``build/hre/final.odb`` and the files beside it), which ``make
-gds`` builds. ``make handoff`` writes them to ``build/hre/handoff/`` and never
-runs the flow itself, so if a part of the final layout is missing, or its GDS
-is older than its DEF, it stops and names the file.
+final layout (``build/hre/final.odb`` and the files beside it, and
+``build/hre_eco/`` for the ECO revision), which ``make gds`` and ``make eco``
+build. ``make handoff`` writes the views of both revisions to
+``build/hre/handoff/`` and ``build/hre_eco/handoff/`` and never runs the flow
+itself, so if a part of a final layout is missing, or its GDS is older than
+its DEF, it stops and names the file.
 
 .. list-table::
    :header-rows: 1
@@ -187,11 +262,10 @@ is older than its DEF, it stops and names the file.
    * - ``hre.lef``
      - abstract with the size of the die, the signal pins on M4 to M7, VDD
        and VSS on the M9 straps, and obstructions over the whole die on M1 to
-       M7 and over the M8 straps
-   * - ``hre_slow.lib``
-     - timing model of the functional mode at SS, 0.63 V, 100 C
-   * - ``hre_fast.lib``
-     - timing model of the functional mode at FF, 0.77 V, 0 C
+       M7 and over the M8 and M9 straps
+   * - ``hre_slow.lib``, ``hre_typical.lib``, ``hre_fast.lib``
+     - timing models of the functional mode at SS (0.63 V, 100 C), TT, the
+       corner of the power figures, and FF (0.77 V, 0 C)
    * - ``hre.v``
      - routed netlist with the scan chains and the supply connections, fillers
        left out
@@ -199,33 +273,36 @@ is older than its DEF, it stops and names the file.
      - copy of the final GDS, in which each memory macro is an outline only,
        because the kit's macros have no layout
    * - ``hre.spef``
-     - copy of the extracted parasitics, one extraction that serves both
-       corners
+     - copy of the extracted parasitics. The kit has one set of extraction
+       rules, so one extraction serves every corner.
    * - ``hre_scan_chains.txt``
      - copy of the order of every scan chain
-   * - ``hre_func.sdc``, ``hre_shift.sdc``
-     - constraints of the functional and the scan shift mode, written by the
-       timer from the final layout
+   * - ``hre_func_CORNER.sdc``, ``hre_shift_CORNER.sdc``
+     - constraints of the functional and the scan shift mode at each corner
+       (``slow``, ``typical``, ``fast``), as sign-off reads them
    * - ``hre_pins.csv``
      - pin order, with the direction, side, layer and position of every
        signal pin
 
 Each timing view is written in a session that loads only its own corner's
 cell libraries, the extracted parasitics and the functional constraints. A
-session of its own is needed because, with both corners loaded, the fast view
-takes part of its figures from the slow corner. The constraints are read with
-``::hre_views`` set, which leaves out the input drivers, because the model
-would add a driver's delay to every arc. The clock arcs start at the clock
-pins, so they include the block's own clock tree.
+session of its own is needed because, with the slow corner loaded beside it,
+the fast view takes figures from the slow corner (here the minimum period),
+which can hide hold misses at the top. The constraints are read with
+``::hre_views`` set, which leaves out ``set_driving_cell``, because a timing
+model can add a driver's delay to every arc. The clock arcs start at the
+clock pins, so they include the block's own clock tree. On the layout of run
+010 the fast view's clock-to-output is at most 62% of the slow view's, and
+the typical view lies between them.
 
 Note what the views leave out:
 
-- The memory macros have a typical view only, which both corners read, so
-  every figure that passes through a macro is an estimate.
+- The memory macros have a typical view only, which every corner reads, so
+  every arc that passes through a macro is an estimate.
 - Scan shift and the reset bypass are not modelled. ``scan_en`` and
   ``scan_mode`` are held at 0 and have no arcs, while ``scan_in`` and
   ``scan_out`` keep the arcs of the first and last flop of each chain. Time
-  shift mode on the netlist and parasitics with ``hre_shift.sdc``.
+  shift mode on the netlist and parasitics with the shift SDC.
 - The reset pins have setup arcs only, since the constraints have no hold
   check on them.
 - The delay arcs carry no on-chip variation derate, so your own
@@ -238,25 +315,33 @@ Note what the views leave out:
 - The area of the Liberty cell is the block's cell area, not the die. Take
   the size from the LEF.
 
-Each SDC is written in a session of its own, which loads the final database
-with its parasitics at both corners and reads the mode's file from
-``constraints/`` as the flow does once the clock tree is built. The timer then
-writes the constraints out, so the file holds plain values and calls no
-procedure and names no path of this machine. Each port budget is counted from
-the clock arrival at the register nearest the mean arrival of its clock, and
-the file names that register's clock pin with ``-reference_pin``. The SDC
+Each SDC is written in a session of its own for its mode and corner, which
+loads that corner's libraries and the final database with its parasitics,
+and reads the files that the mode's ``[[mode]]`` entry of the sign-off
+configuration lists, in order and from the project's root, as sign-off does.
+The timer then writes the constraints out, so the file holds plain values,
+calls no procedure and names no path of this machine. Its first lines name
+the files read with their SHA-256. Each port budget is counted from the clock
+arrival at the register nearest the mean arrival of its clock at that corner,
+and the file names that register's clock pin with ``-reference_pin``. The SDC
 therefore applies to the routed netlist and its parasitics, not to the timing
 views. Times are in ps and loads in fF, the units of the kit's libraries,
 because the file has no ``set_units``. The functional SDC holds ``scan_en``
-and ``scan_mode`` at 0, and the shift SDC holds both at 1. Read back on the
-final layout in place of the project's constraints, the functional SDC gave
-the same worst setup and hold slack at both corners.
+and ``scan_mode`` at 0, and the shift SDC holds both at 1.
+
+Every hand-off SDC of run 010's layout held the same commands as the
+constraints that sign-off read at the same mode and corner (its
+``timing/MODE/CORNER/effective.sdc``), for both revisions, once times were
+scaled to ns. Only the reference pins differ, because sign-off extracts the
+layout afresh and the register nearest the mean arrival then changes. ``make
+signoff`` compares them after its two sign-off runs (``make
+check-handoff-signoff``).
 
 The SDC keeps ``set_driving_cell``, a BUFx4 of the slow RVT library on every
-input, because it records the drive that the block was closed against. It
-names the slow corner's library, which must be loaded to read the file. The
-timing views were written without it, so leave it out when you time the
-block against them. At the top, the real drivers take its place.
+input, because sign-off reads it. It names the slow corner's library, which
+must be loaded to read the file. The timing views were written without it,
+so leave it out when you time the block against them. At the top, the real
+drivers take its place.
 
 ``hre_pins.csv`` has one row for each signal pin, with the columns ``pin``,
 ``direction``, ``side``, ``layer`` and ``position_um``. The side is the die
@@ -266,38 +351,78 @@ of the east and west edges. Rows are grouped by side (north, east, south,
 west) and run along each side in rising position. VDD and VSS are left out,
 because they are the M9 straps of the LEF.
 
-``make check-handoff`` reads the abstract, the timing views, the SDC files
-and the pin order and checks them against the ports of ``rtl/hre.sv``, the
-routed netlist, the die of the final DEF and the ports that the layout times.
-It fails on a missing port or supply pin, a size that differs from the die, a
-signal layer that is not blocked, a timed interface port without its arcs in
-a view, and a fast view whose clock-to-output or minimum period is not below
-the slow view's. Each SDC must create ``core_clk`` and ``ctl_clk`` on their
-own ports with the periods of its mode, give every interface and scan port a
-max and a min delay from its clock, with the specification's port budgets as
-the max delays of the ``rec_``, ``vrd_``, ``sni_`` and ``csr_`` ports, and
-hold nothing but SDC commands. The pin order must list every port bit of
-``rtl/hre.sv`` exactly once, with its direction, on the side given in the
-table of ports and sides, on a layer of its LEF pin and in order along its
-side. The check also prints the clock-to-output, setup and hold of a few
-ports in both views. ``make check-handoff-broken`` runs the same check on an
-abstract without the ``rec_tready`` pin, on the slow view given as the fast
-one, on functional constraints without the ``ctl_clk`` clock and on a pin
-order with ``sni_tready`` moved to the west side. It passes only when each of
-the four is refused with its own message.
+Checks of the views
+-------------------
 
-Two revisions are handed over. The base revision is the frozen design, and
-the ECO revision changes only the range-merge unit, so that a fragment whose
-message length differs from its context's recorded one, or that ends past it,
-drops the context with MALFORMED (rule 11 in Spicebush-HRE interface). Both
-have the same outline, pins, macros and clock tree, so either drops into the
-same place on the chip. Both read the same value in the ID register, so
-software cannot tell them apart from it.
+``make check-handoff`` checks the views of both revisions against the ports
+of ``rtl/hre.sv``, the routed netlist, the die of the final DEF, the layout's
+own timing and the revision's sign-off configuration. It fails on:
+
+- a missing port or supply pin, a size that differs from the die, or a signal
+  layer that is not blocked in the LEF;
+- a clocked interface port whose arcs in a view differ from the layout's own
+  timing of that port at the same corner by more than 3 ps (8 ps for an
+  input's hold arc, which the views give up to 6.1 ps above the layout on
+  the SS corner, the pessimistic side);
+- an interface port that misses its budget in the layout, or an input whose
+  setup arc leaves less time outside the block than the budget of the
+  sign-off configuration's ``[[timing.port]]`` entries, counted from the
+  arrival that the budget counts from;
+- a fast view whose clock-to-output is not below 0.8 of the slow view's, or
+  not below the typical view's, or whose minimum period is not below theirs;
+- an SDC that was not written from exactly the files that the sign-off
+  configuration lists for its mode, as they stand, or whose clocks or port
+  delays differ from the configuration's periods and budgets, or that holds
+  anything but SDC commands;
+- a pin order that does not list every port bit exactly once, on its
+  planned side, on a layer of its LEF pin and in order along its side.
+
+``make check-handoff-broken`` runs the same check on an abstract without the
+``rec_tready`` pin, on the slow view given as the fast one, on a fast view
+written with the slow corner loaded beside it, on functional constraints
+without the ``ctl_clk`` clock, on a configuration that widens the ``rec_``
+input budget to 800 ps, on one whose functional mode reads the shift
+constraints, and on a pin order with ``sni_tready`` moved to the west side.
+It passes only when each is refused with its own message.
+
+Two revisions
+-------------
+
+The base revision is the frozen design. The ECO revision changes only the
+range-merge unit, so that a fragment whose message length differs from its
+context's recorded one, or that ends past it, drops the context with
+MALFORMED (rule 11 in Spicebush-HRE interface), where the base revision
+truncates it. Either drops into the same place on the chip. Compared on the
+views of run 010's layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base and ECO revision
+   * - ports, outline, pins and macros
+     - the same; ``hre.lef`` and ``hre_pins.csv`` are identical files
+   * - registers
+     - the same flops and register map; the ECO adds no flop, and both read
+       the same value in the ID register, so software cannot tell them apart
+       from it
+   * - clock tree and scan chains
+     - the same; ``hre_scan_chains.txt`` is identical
+   * - behaviour at the ports
+     - only the verdict of a fragment whose message length disagrees with
+       its context's, as above
+   * - netlist, GDS and parasitics
+     - differ by the ECO's 113 added cells and 2 removed inverters in the
+       range-merge unit
+   * - timing views
+     - every interface arc within 1.2 ps of the base revision's
+   * - SDC files
+     - the same commands; only the reference pins of the port budgets may
+       name other registers
 
 Both revisions carry a second read path in the buffer bank and a queue of
 four walk requests, added after the freeze to keep the record stream within
 its throughput requirement for short fragments that each need two edge-word
 reads and for packets of short whole messages (Spicebush-HRE specification,
 section Throughput). The ports, the outline and the macros are unchanged by
-them. The layout figures in these notes are those of the layout of commit
-5194cec.
+them.
