@@ -40,11 +40,13 @@ module hre_write
   output logic walk_cut
 );
 
-  // Size the queue for fragments that need two merge reads. Such a fragment holds two entries for
-  // 3 + BANK_READ_LATENCY cycles (push, read pick, request, read, write), and a segment is taken only
-  // with two entries free, so eight entries take four such fragments every seven cycles. That is
-  // within the allowance of a 27-byte record, the shortest that needs two reads.
-  localparam int QUEUE = BANK_READ_LATENCY + 5;
+  // Size the queue for fragments that need two merge reads. Each entry is held for 3 +
+  // BANK_READ_LATENCY cycles (push, read pick, request, read, write) and can be taken again in the
+  // cycle after its write, so 7 cycles. The two words pushed in one cycle, one fragment's last
+  // word and the next one's first, can lie on one read path, and one read then waits a cycle.
+  // A fragment then takes 7 + 8 = 15 entry cycles, and nine entries take one every 1.67 cycles,
+  // within the 1.84 allowed to a 27-byte record, the shortest that needs two reads.
+  localparam int QUEUE = BANK_READ_LATENCY + 6;
   localparam int FREE_W = $clog2(QUEUE + 1);
   localparam int MACRO_W = $clog2(MACROS);
 
