@@ -192,7 +192,7 @@ segment to its offset within a word. A partial word is kept in the open-word
 register, and the next segment of the same word, for example a contiguous
 fragment of the same context, merges there without a read.
 
-Words leave the open word into a write queue of eight entries. A push to a
+Words leave the open word into a write queue of nine entries. A push to a
 word that is already queued merges into that entry, which is how a merge read
 of a word still in the queue takes the queued bytes. An entry whose other
 bytes are held (a held byte elsewhere in its word, not only next to the
@@ -230,12 +230,18 @@ parity uses in the same cycle.
        into the entry's free bytes
      -
 
-The queue is sized for fragments that each need two merge reads. Such a
-fragment holds two entries for 3 + ``BANK_READ_LATENCY`` = 6 cycles, from
-the push to the write, and a segment is taken only while two entries are
-free, so eight entries take four such fragments every seven cycles, 1.75
-cycles each. A 27-byte record, the shortest whose payload can need two
-reads, is allowed 27 / 32 + 1 = 1.84 cycles.
+The queue is sized for fragments that each need two merge reads. An entry
+is held for 3 + ``BANK_READ_LATENCY`` = 6 cycles, from the push to the
+write, and can be taken again in the next cycle, so 7 cycles. The two words
+pushed in one cycle are one fragment's last word, which waits in the open
+word, and the next fragment's first word. When the gaps between fragments
+are 96 bytes apart, those two words lie in macros of one parity, so both
+reads need the same path and one of them waits a cycle. Such a fragment
+takes 7 + 8 = 15 entry cycles. Eight entries would take one every 15 / 8 =
+1.88 cycles, and in the testbench they took one every 2.0 cycles, because a
+segment is taken only while two entries are free. Nine entries take one
+every 15 / 9 = 1.67 cycles. A 27-byte record, the shortest whose payload
+can need two reads, is allowed 27 / 32 + 1 = 1.84 cycles.
 
 The walker's read takes the path of its macro's parity when no merge read
 uses that path and its macro is not written in that cycle, so a fragment
@@ -335,18 +341,20 @@ cases, each within the allowance:
 - a beat with a tail and k new records takes 1 + k segment cycles against
   max(1, k) on the input side;
 - fragments that each need two merge reads (held bytes on both sides, in two
-  different words) are taken at four or more every seven cycles, the rate
-  that the write queue allows (section Write side), against 1.84 cycles for the
-  shortest such record.
+  different words) are taken at one every 1.67 cycles or better, the rate
+  that the write queue of nine entries allows when both reads of a cycle
+  need one path (section Write side), against 1.84 cycles for the shortest
+  such record.
 
 The testbench measures the allowance on these patterns and on the sustained
 workload (Testbench, section Figures). Every figure is 100 times the beats
 plus the handshake records over the cycles taken, so the requirement is met at
 100 or more. The figures below are from the bench check of sign-off
-(``signoff run --only design,bench``) on the RTL with the two read paths and
-the queue of walk requests, and are the same in both revisions. The figures
-of the frozen RTL (commit 039ca63), which had one read path, are in the run
-record Sign-off of the frozen RTL.
+(``signoff run --only design,bench``) on the RTL with the two read paths,
+the queue of walk requests and the write queue of nine entries (commit
+cca65c8), and are the same in both revisions. The figures of the frozen RTL
+(commit 039ca63), which had one read path, are in the run record Sign-off of
+the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -356,14 +364,22 @@ record Sign-off of the frozen RTL.
      - measured
    * - ``throughput_pct``
      - sustained workload, two runs
-     - 119.76, 122.11
+     - 117.48, 121.67
    * - ``throughput_short_pct``
      - 27-byte records with nothing held beside them
      - 166.96
    * - ``throughput_two_reads_pct``
      - 27-byte records that each fill a gap across a word boundary, so that
        every fragment needs two merge reads
-     - 111.63 (112 beats and 128 records in 215 cycles)
+     - 115.94 (112 beats and 128 records in 207 cycles)
+   * - ``throughput_two_reads_same_pct``
+     - the same records with the gaps 96 bytes apart, so that both reads of
+       a cycle need one path
+     - 107.62 (224 beats and 256 records in 446 cycles)
+   * - ``throughput_two_reads_mixed_pct``
+     - the same records with the gaps alternately 96 and 64 bytes apart, so
+       that both reads of every other cycle need one path
+     - 111.37 (224 beats and 256 records in 431 cycles)
    * - ``throughput_complete_pct``
      - packets of plain records that end with a fragment completing its
        message at a beat start
