@@ -113,6 +113,9 @@ $(NETLIST): $(STAMPS)/synth.hash
 # Protocol models
 -include model/model.mk
 
+# Counter high bits
+-include tests/counters/counters.mk
+
 # Testbench in the simulator; TEST=name picks one run, SEED=n draws another start
 TEST ?=
 SEED ?= 1
@@ -149,10 +152,10 @@ $(EQUIV_DIR)/pass: $(STAMPS)/equiv.hash
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
-# Sign-off groups of CI for both revisions, then the flow through global placement and the
-# patched RTL's synthesis and equivalence
+# Counter high bits and the sign-off groups of CI for both revisions, then the flow through
+# global placement and the patched RTL's synthesis and equivalence
 CI_GROUPS := lock,design,bench,mutants,coverage
-ci: eco-rtl
+ci: eco-rtl counters
 	signoff run signoff/$(TOP).toml --only $(CI_GROUPS)
 	signoff run signoff/$(TOP)_eco.toml --only $(CI_GROUPS)
 	$(MAKE) ci-flow
