@@ -527,7 +527,8 @@ written.
      - 0
      - counter 9: packets sent on ``sni_`` (last beat accepted)
 
-The counters are 32 bits wide, count in the core domain and wrap.
+The counters are 32 bits wide and count in the core domain. A counter at its
+top value, 0xFFFFFFFF, wraps to 0 at its next event. None of them saturates.
 
 Where requests meet
 -------------------
