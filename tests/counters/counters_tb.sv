@@ -359,7 +359,7 @@ module counters_tb;
     end
 
     if (errors == 0)
-      $display("COUNTERS PASS: %0d read-backs", checks);
+      $display("COUNTERS PASS: %0d read-backs in %0d cycles", checks, cycle);
     else
       $display("COUNTERS FAIL: %0d errors in %0d read-backs", errors, checks);
     $finish;
