@@ -2,7 +2,7 @@
 
 # Read the words from make
 set options [dict create top hre threads 8 wall 3600 stages "" constants scan_en=0 remove scan_out \
-  reset "" reset_cycles 4]
+  reset "" reset_cycles 4 expect equal trace ""]
 foreach word $argv {
   if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
     error "equiv.tcl: expected key=value, got '$word'"
@@ -14,6 +14,10 @@ foreach key {netlist dir rtl libs clocks} {
 }
 set top [dict get $options top]
 set removed [dict get $options remove]
+set expect [dict get $options expect]
+if {$expect ni {equal different}} {
+  error "equiv.tcl: expect= takes equal or different, got '$expect'"
+}
 
 # Resolve every input, since the checker refuses paths through links
 proc real {path} { file normalize $path }
@@ -27,7 +31,7 @@ if {$stages ne ""} { set stages [real $stages] }
 file mkdir [dict get $options dir]
 cd [dict get $options dir]
 cd [pwd]
-file delete -force in report.json eqcheck.log job.yaml
+file delete -force in report.json eqcheck.log job.yaml {*}[dict get $options trace]
 file mkdir in
 puts "equiv: $netlist against the RTL of $top in [pwd]"
 
@@ -87,6 +91,10 @@ set reset_lines ""
 if {[llength $resets]} {
   set reset_lines "\nreset: {[join $resets {, }]}\nreset_cycles: [dict get $options reset_cycles]"
 }
+set trace_line ""
+if {[dict get $options trace] ne ""} {
+  set trace_line "\ntrace_vcd: [dict get $options trace]"
+}
 set file [open job.yaml w]
 puts $file "input_paths:
   - \['in/ref.v', 'in/ref.v.boxes'\]
@@ -103,11 +111,12 @@ constants: {[join $constants {, }]}$reset_lines$hints
 threads: [dict get $options threads]
 budget_wall_s: [dict get $options wall]
 report_json: report.json
-log_file: eqcheck.log"
+log_file: eqcheck.log$trace_line"
 close $file
 
 # Prove it; only exit 0 is a pass
 puts "equiv: running the checker"
+set started [clock seconds]
 set status [catch {exec eqcheck --config job.yaml >@stdout 2>@stderr} message options]
 set code 0
 if {$status} {
@@ -116,9 +125,28 @@ if {$status} {
     set code [lindex [dict get $options -errorcode] 2]
   }
 }
+set elapsed [expr {[clock seconds] - $started}]
+
+# A broken netlist passes only when it is refused with a difference, exit 1. Exit 2 (no
+# answer, such as a spent budget) shows no difference, so it fails here too.
+if {$expect eq "different"} {
+  set report ""
+  if {[file exists report.json]} {
+    set file [open report.json]
+    set report [read $file]
+    close $file
+  }
+  if {$code == 1 && [regexp {"frames": *([0-9]+)} $report -> frames]
+      && [regexp {"why": *"([^"]*)"} $report -> why]} {
+    puts "equiv: PASS, the checker refused the netlist with a difference in $elapsed s: $why"
+    exit 0
+  }
+  puts "equiv: FAIL, the checker ended with $code after $elapsed s, and only 1 with a difference passes here"
+  exit 1
+}
 if {$code == 0} {
-  puts "equiv: PASS, the netlist is equivalent to the RTL"
+  puts "equiv: PASS, the netlist is equivalent to the RTL in $elapsed s"
 } else {
-  puts "equiv: FAIL, the checker ended with $code (0 is the only pass)"
+  puts "equiv: FAIL, the checker ended with $code after $elapsed s (0 is the only pass)"
 }
 exit $code
