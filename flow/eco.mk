@@ -16,7 +16,8 @@ ECO_LAYOUT_ENV := RESULTS_DIR=$(ECO_BUILD) ECO_FLAVOR=L
 ECO_MAKE = $(MAKE) ECO_REVISION=1 BUILD=$(ECO_BUILD) 'RTL_FILES=$(ECO_RTL_FILES)' \
   $(foreach file,$(ECO_FINAL) $(ECO_BUILD)/final.gds $(ECO_BUILD)/scan_chains.txt,-o $(file))
 
-.PHONY: eco-rtl eco-synth eco-layout eco-gds eco-equiv eco-equiv-routed eco-checks eco eco-signoff
+.PHONY: eco-rtl eco-synth eco-layout eco-gds eco-equiv eco-equiv-routed eco-equiv-routed-broken eco-checks eco \
+  eco-signoff
 
 # Patched copy of the frozen RTL. It is made afresh on every call and a file is only
 # replaced when its content differs, so that an edited copy never survives and the
@@ -82,6 +83,9 @@ $(ECO_EQUIV_DIR)/pass: $(ECO_STAMPS)/equiv.hash
 # low. Without a named reset the checker gave no answer on this netlist (exit 2, no relation
 # found between the registers). The clock tree's cells come from their own library.
 ECO_ROUTED_EQUIV_DIR := $(ECO_BUILD)/equiv_routed
+ECO_ROUTED_EQUIV = $(RUN_EQUIV) top=$(TOP) stages=$(ECO_BUILD)/synth/stages threads=$(THREADS) \
+  'clocks=core_clk ctl_clk' constants=scan_en=0 remove=scan_out 'reset=core_rst_n=0 ctl_rst_n=0' \
+  'libs=$(LIBS_SS) $(MACRO_LIBS) $(CLOCK_LIBS_SS)' 'rtl=$(ECO_RTL_FILES)'
 eco-equiv-routed: $(ECO_ROUTED_EQUIV_DIR)/pass
 $(ECO_STAMPS)/equiv_routed.hash: private HASH_EXTRA = $(EQUIV_VERSION) $(SYNTH_VERSION)
 $(ECO_STAMPS)/equiv_routed.hash: $(ECO_BUILD)/final.v $(ECO_RTL_FILES) $(LIBS_SS) $(MACRO_LIBS) \
@@ -90,14 +94,31 @@ $(ECO_STAMPS)/equiv_routed.hash: $(ECO_BUILD)/final.v $(ECO_RTL_FILES) $(LIBS_SS
 $(ECO_ROUTED_EQUIV_DIR)/pass: $(ECO_STAMPS)/equiv_routed.hash
 	$(call need_tool,$(EQUIV_VERSION),equivalence)
 	rm -f $@
-	$(RUN_EQUIV) top=$(TOP) netlist=$(ECO_BUILD)/final.v dir=$(ECO_ROUTED_EQUIV_DIR) \
-	  stages=$(ECO_BUILD)/synth/stages threads=$(THREADS) 'clocks=core_clk ctl_clk' \
-	  constants=scan_en=0 remove=scan_out 'reset=core_rst_n=0 ctl_rst_n=0' \
-	  'libs=$(LIBS_SS) $(MACRO_LIBS) $(CLOCK_LIBS_SS)' 'rtl=$(ECO_RTL_FILES)'
+	$(ECO_ROUTED_EQUIV) netlist=$(ECO_BUILD)/final.v dir=$(ECO_ROUTED_EQUIV_DIR)
+	touch $@
+
+# The same proof on a copy with the ECO's new class bit inverted, which must end with a
+# difference. A run that ends without an answer fails, as does one that finds none.
+ECO_BROKEN_DIR := $(ECO_BUILD)/equiv_routed_broken
+ECO_BROKEN_NETLIST := $(ECO_BUILD)/broken/class_inverted.v
+eco-equiv-routed-broken: $(ECO_BROKEN_DIR)/pass
+$(ECO_STAMPS)/equiv_routed_broken.hash: private HASH_EXTRA = $(EQUIV_VERSION) $(SYNTH_VERSION)
+$(ECO_STAMPS)/equiv_routed_broken.hash: $(ECO_BUILD)/final.v tests/cases/eco_class_inverted.sed $(ECO_RTL_FILES) \
+  $(LIBS_SS) $(MACRO_LIBS) $(CLOCK_LIBS_SS) tools/equiv.tcl FORCE
+	$(update_hash)
+$(ECO_BROKEN_DIR)/pass: $(ECO_STAMPS)/equiv_routed_broken.hash
+	$(call need_tool,$(EQUIV_VERSION),equivalence)
+	rm -f $@
+	mkdir -p $(dir $(ECO_BROKEN_NETLIST))
+	sed -f tests/cases/eco_class_inverted.sed $(ECO_BUILD)/final.v > $(ECO_BROKEN_NETLIST)
+	! cmp -s $(ECO_BUILD)/final.v $(ECO_BROKEN_NETLIST)
+	$(ECO_ROUTED_EQUIV) netlist=$(ECO_BROKEN_NETLIST) dir=$(ECO_BROKEN_DIR) expect=different wall=600 \
+	  trace=difference.vcd
+	@echo "eco-equiv-routed-broken: the inverted class bit was refused with a difference, as it must be"
 	touch $@
 
 # The project's own checks of the ECO revision's layout and netlist
-eco-checks: $(ECO_FINAL) $(ECO_BUILD)/final.gds eco-equiv-routed
+eco-checks: $(ECO_FINAL) $(ECO_BUILD)/final.gds eco-equiv-routed eco-equiv-routed-broken
 	$(ECO_MAKE) check-clocks check-vt netlist-sims check-handoff check-handoff-broken
 
 # The ECO revision from the routed base layout to its sign-off
