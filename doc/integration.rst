@@ -294,6 +294,15 @@ have the same outline, pins, macros and clock tree, so either drops into the
 same place on the chip. Both read the same value in the ID register, so
 software cannot tell them apart from it.
 
+The ECO revision's routed netlist is proved equal to the patched RTL only for
+runs that start with ``core_rst_n`` and ``ctl_rst_n`` low together. Other
+starts rest on two proofs that name no reset: the routed netlist against the
+patched RTL's synthesized netlist, register by register, in sign-off, and that
+netlist against the patched RTL. The proof from reset finds a difference 9
+core cycles from the start of the reset on a copy of the routed netlist in
+which one of the ECO's cells is inverted (``make eco-equiv-routed-broken`` on
+the layout of commit 5194cec).
+
 Both revisions carry a second read path in the buffer bank and a queue of
 four walk requests, added after the freeze to keep the record stream within
 its throughput requirement for short fragments that each need two edge-word
