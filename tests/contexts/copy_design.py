@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Write a copy of the RTL, the bench and design.json with another number of contexts.
 
-The copy goes to a build folder; the sources are left alone. The number of contexts is
-set in the RTL's shared package and in the reference model, each of which must hold
-exactly one definition of it.
+The copy goes to a build folder, and the sources are left alone. The number of contexts
+is set in the RTL's shared package, which must hold exactly one definition of it. The
+bench takes the number from that package, so no bench file may define it.
 """
 import argparse
 import json
@@ -31,6 +31,8 @@ def main():
         for name in files:
             text = pathlib.Path(name).read_text()
             text, count = DEFINITION.subn(f"localparam int CONTEXTS = {args.contexts};", text)
+            if count and key == "bench":
+                sys.exit(f"copy_design: {name} defines CONTEXTS, which the bench must take from the RTL package")
             if count > 1:
                 sys.exit(f"copy_design: {name} defines CONTEXTS {count} times")
             changed += count
@@ -42,8 +44,8 @@ def main():
             design["files"] = copies
         else:
             design["bench"]["files"] = copies
-    if changed != 2:
-        sys.exit(f"copy_design: expected CONTEXTS in the RTL package and the model, found {changed}")
+    if changed != 1:
+        sys.exit(f"copy_design: expected one definition of CONTEXTS in the RTL, found {changed}")
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     print(f"copy_design: {args.contexts} contexts in {out}")
 
