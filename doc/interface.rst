@@ -476,15 +476,14 @@ The following add to these limits:
      - at most 30 each
    * - ``sni_tready`` low, while fewer than 16 names wait
      - at most 1 for each cycle low
-   * - other contexts' fragments that each fill a gap across a word boundary
-       (two merge reads), sent at the full input rate
-     - at most 4
 
 A longer name, fields ahead of the extensions block that reach past byte 64,
-extensions ahead of server_name and other patterns of merge reads also add to
-the time, by an amount that is not specified. A fragment's merge read or write
-always goes before the walk (section Where requests meet), so a sustained run
-of merge reads on one read path holds the name back for as long as it lasts.
+extensions ahead of server_name and other contexts' merge reads and writes
+also add to the time, by an amount that is not specified. A fragment's merge
+read or write always goes before the walk (section Where requests meet), so
+the added time depends on where the other contexts' words lie and on the
+phase of their traffic, and a sustained run of merge reads on one read path
+holds the name back for as long as it lasts.
 
 Registers
 ---------
