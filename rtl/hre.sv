@@ -322,6 +322,7 @@ module hre
   hre_write u_write (
     .core_clk      (core_clk),
     .core_rst      (core_rst),
+    .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .seg_valid     (seg_valid),
     .seg_ready     (seg_ready),

@@ -213,6 +213,15 @@ module hre_buffer_bank
 
   assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n) (mrd_valid != '0) |-> !(|(write_hit & merge_hit)));
 
+  // Check that the walker meets no merge read on its path and no write on its macro, and that no
+  // macro is read and written in one cycle
+  assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n) walk_taken |-> !mrd_valid[walk_path] && !walk_written);
+  assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n) !(|(write_hit & read_hit)));
+
+  // Check that a core reset leaves no read in flight and every channel register at zero, since a
+  // word left in a channel would be ORed into every later read of its parity
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) $fell(core_rst) |-> merge_pipe == '0 && walk_pipe == '0 && channel_data == '0);
+
   // Check the pipeline depth that the read path is built for
   if (BANK_READ_LATENCY != 3) begin : latency_check
     $error("hre_buffer_bank registers the read in three stages, so BANK_READ_LATENCY must be 3");

@@ -295,6 +295,10 @@ module hre_header
   assign first_valid = main_valid && packet_first;
   assign first_ctx = main_tid;
   assign pass = main_valid && !(first_valid && first_hold);
+
+  // Check that only a state write holds a pass, so that the write side never delays a verdict
+  assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n) main_valid && !pass |-> first_valid && first_hold);
+
   assign record_now = pass && (header_here || header_cut);
   assign advance = pass && !stay;
 

@@ -4,6 +4,9 @@ module hre_write
 (
   input  logic core_clk,
   input  logic core_rst,
+  // Reset pin, for the checks only: it holds them off for the first two edges, in which the
+  // reset synchronizer still passes its start state
+  input  logic core_rst_n,
   input  logic scan_en,
 
   input  logic seg_valid,
@@ -311,6 +314,15 @@ module hre_write
     assign queue_mask[e] = mask;
   end
 
+  // Check that a word is held by one entry at most, so that the merge read of a queued word serves
+  // the entry that holds its queued bytes
+  for (genvar e = 0; e < QUEUE; e++) begin : unique_check
+    for (genvar f = e + 1; f < QUEUE; f++) begin : pair
+      assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n)
+                       !(queue_valid[e] && queue_valid[f] && (queue_ctx[e] == queue_ctx[f]) && (queue_word[e] == queue_word[f])));
+    end
+  end
+
   // Track each entry's state
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -496,6 +508,9 @@ module hre_write
       walk_count <= walk_count + (WALK_W + 1)'(walk_push) - (WALK_W + 1)'(walk_pop);
     end
   end
+
+  // Check that a cut request at the head leaves at once, since no write of its record will come
+  assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n) (walk_count != '0) && walk_head_cut |-> walk_pop);
 
   always_ff @(posedge core_clk) begin
     if (walk_push) begin
