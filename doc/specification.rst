@@ -344,9 +344,9 @@ workload (Testbench, section Figures). Every figure is 100 times the beats
 plus the handshake records over the cycles taken, so the requirement is met at
 100 or more. The figures below are from the bench check of sign-off
 (``signoff run --only design,bench``) on the RTL with the two read paths and
-the queue of walk requests, and are the same in both revisions. The figures
-of the frozen RTL (commit 039ca63), which had one read path, are in the run
-record Sign-off of the frozen RTL.
+the queue of walk requests, and are the same in both revisions and in the
+simulator of ``make sim``. The figures of the frozen RTL (commit 039ca63),
+which had one read path, are in the run record Sign-off of the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +356,7 @@ record Sign-off of the frozen RTL.
      - measured
    * - ``throughput_pct``
      - sustained workload, two runs
-     - 119.76, 122.11
+     - 117.48, 121.67
    * - ``throughput_short_pct``
      - 27-byte records with nothing held beside them
      - 166.96
