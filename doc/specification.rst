@@ -362,7 +362,8 @@ plus the handshake records over the cycles taken, so the requirement is met at
 100 or more. The figures below are from the bench check of sign-off
 (``signoff run --only design,bench``) on the RTL with the two read paths,
 the queue of eight walk requests and the write queue of nine entries, and are
-the same in both revisions. The figures of the frozen RTL (commit 039ca63),
+the same in both revisions and in the simulator of ``make sim``. The figures
+of the frozen RTL (commit 039ca63),
 which had one read path, are in the run record Sign-off of the frozen RTL.
 
 .. list-table::
