@@ -7,7 +7,11 @@ the faults found that way and R9 to R14 those of a second reading of the
 plan. Every one was fixed in the plan. R15 comes from working cases through
 the functional ECO in the same way, since the ECO changes the range update.
 R16 is a throughput miss that the testbench's short run found after RTL
-freeze, and that was fixed in the RTL.
+freeze, and that was fixed in the RTL. R17 to R19 come from the same kind of
+review of the architecture after the second read path and the walk request
+queue. R17 and R18 were confirmed by directed tests and fixed in the RTL. R19
+and R20, the second found while answering R17, stay open and are listed in
+``signoff/pending``.
 The last column names the testbench runs (``+test=NAME``), the protocol model
 checks (``make model`` and the fault that ``make model-faults`` must find) and
 the run records that cover each row.
@@ -127,12 +131,16 @@ at 48 contexts and the walk queue's wrap.
          context, so no index is out of range and the rule cannot be
          exercised. ``+test=limits`` reports this and checks nothing for it,
          and the gap is listed in Testbench, section What is not checked.
-       - ``make sim-contexts`` at 48 contexts (run record Testbench at 48
-         contexts and the walk queue's wrap): ``+test=limits`` sends a whole
-         ClientHello to context 48, which gets SKIPPED and no name. The run
-         found that the walk queue's indices did not wrap at 48 entries,
-         which was mended. The directed runs, written for 64 contexts, fail
-         there, and that context 0's words stay intact is not checked.
+       - ``make sim-contexts`` at 48 to 60 contexts: below 64, ``+test=limits``
+         fills every context with a held name, sends whole, fragmented,
+         opened and inverted messages to each index from the count to 63,
+         all SKIPPED, then completes every context and compares every name
+         byte on ``sni_``. Words that no context holds during the case are
+         not checked (Testbench, section Indexes out of range). All twelve
+         runs pass at 48, 52, 56, 60 and 64. An earlier run at 48 found that
+         the walk queue's indices did not wrap at 48 entries, which was
+         mended (run record Testbench at 48 contexts and the walk queue's
+         wrap).
    * - R8
      - A fragment's edge word is still in the write queue when the next
        fragment's merge read of the same word is issued, so the read returns
@@ -252,3 +260,104 @@ at 48 contexts and the walk queue's wrap.
      -
        - ``+test=short``, which fails when ``FIGURE throughput_whole_pct`` is
          below 100 (125.00 with the queue of walk requests)
+   * - R17
+     - Post-freeze review. The two pushes of a cycle are the previous
+       fragment's high word and this fragment's low word. 27-byte records
+       that fill 2-byte gaps 96 bytes apart put both on one read path, and
+       the write queue of eight entries took a fill every 2.0 cycles against
+       an allowance of 1.84 (96.19 in ``+test=short`` over 32 packets).
+     - serious
+     - The write queue has nine entries, which covers the read that waits
+       for its path. Pushing a record's last word with its first put every
+       pair on opposite paths but still gave 97.36 on mixed gaps, because a
+       write then waits for a read of its macro, and was not kept.
+     -
+       - ``+test=short``, which fails when ``FIGURE
+         throughput_two_reads_same_pct`` (107.62) or ``FIGURE
+         throughput_two_reads_mixed_pct`` (111.37) is below 100
+   * - R18
+     - Post-freeze review. Single-beat packets, each with one 26-byte record
+       that fills the last missing byte of another context, so that the
+       completing word needs a merge read. Each walk request waited nine
+       cycles, four requests filled the queue and intake stopped (97.67 in
+       ``+test=short`` over 63 packets).
+     - serious
+     - Eight walk requests. A full queue is listed among the causes of
+       ``rec_tready`` low (Spicebush-HRE specification, section
+       Throughput), and the interface bounds a name behind a full queue.
+     -
+       - ``+test=short``, which fails when ``FIGURE
+         throughput_complete_merge_pct`` is below 100 (102.44), and the
+         names behind a full queue of eight with ``sni_tready`` high and low
+         for 60 cycles (205 and 211 cycles against 256 and 316)
+   * - R19
+     - Post-freeze review. A 103-byte name, 39 cycles on an idle block,
+       followed 0 to 6 cycles later by gap-filling packets whose merge reads
+       take both read paths. The walker yields to merge reads on its path and
+       to writes to its macro, and the name came after 42 cycles against the
+       idle limit of 40.
+     - minor
+     - Open. The interface now gives no limit beside other contexts' merge
+       reads and writes, and says that a sustained run of merge reads on one
+       path holds the name back while it lasts. A limit of 40 + 4 cycles was
+       tried and broken by a context on the other path (45 cycles).
+     -
+       - ``+test=short`` prints the times for contexts 24 and 28 over the
+         seven phases (``FIGURE name_latency_beside_merge_max`` 46) and
+         judges none; listed as the open item ``name_latency``
+   * - R20
+     - Found while answering R17. Fills 128 bytes apart put both edge words
+       of every fill in the same two single-port buffer macros, which then
+       need a read and a write each per fill: 2.0 cycles against 1.84.
+     - serious
+     - Open. No queue size or push order mends it (94.86 with eight entries,
+       96.39 with nine, 98.16 with ten), since the macros' one port each is
+       the limit. It needs another map of words to macros.
+     -
+       - ``make sim TEST=gaps``, outside the sign-off runs, which fails with
+         96.39 and stays as the open item ``throughput_gaps_128``
+
+Cases of the post-freeze review that held
+-----------------------------------------
+
+The same review worked these cases through the second read path and the walk
+request queue and found no fault. Each is covered as follows, and each
+assertion was seen to fire on a copy of the RTL with the hazard put in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - covered by
+   * - The walker, merge reads and the two write lanes never meet on one
+       macro or read path in a cycle.
+     - Assertions in the buffer bank (walker against merge path and write
+       macro, no macro read and written in one cycle), run in every bench
+       run.
+   * - A merge read of a word still queued for writing is safe.
+     - An assertion in the write unit (a word is in one queue entry at most)
+       and ``+test=limits``, shared edge words back to back and out of order.
+   * - Walk, name and release order are completion order, and BUSY holds
+       until the release.
+     - ``+test=busy``, ``short``, ``workload``, ``walker``, ``random`` and
+       ``resets``. A last-in-first-out walk queue failed nine runs.
+   * - A cut request leaves the walk queue at once.
+     - An assertion in the write unit, reached in ``+test=cut``.
+   * - No deadlock with the walk request queue full.
+     - ``+test=short``, eight completions with a merge read each behind a
+       full queue, all names and releases checked.
+   * - Core reset with reads in flight, and the first cycle after it.
+     - An assertion in the buffer bank (nothing in flight and the channel
+       registers clear in the first cycle after a reset) and ``+test=resets``,
+       20 core resets in a walk, each followed by a name from the same
+       macros.
+   * - A control-domain reset during a walk.
+     - ``+test=resets``, a control reset in mid-traffic while a walk copies a
+       name. NAME_LIMIT is at its reset value across that reset, so a walk
+       that read the limit twice would not be seen.
+   * - 12 macros and the walker queue's wrap at 47 at 48 contexts.
+     - ``make sim-contexts CONTEXTS=48``, all twelve runs.
+   * - Verdict latency is not affected by the write side.
+     - An assertion in the header unit (only a state write holds a pass) and
+       the check of every verdict against H + 9.
