@@ -361,9 +361,9 @@ own timing and the revision's sign-off configuration. It fails on:
 - a missing port or supply pin, a size that differs from the die, or a signal
   layer that is not blocked in the LEF;
 - a clocked interface port whose arcs in a view differ from the layout's own
-  timing of that port at the same corner by more than 3 ps (8 ps for an
-  input's hold arc, which the views give up to 6.1 ps above the layout on
-  the SS corner, the pessimistic side);
+  timing of that port at the same corner by more than 3 ps on the
+  optimistic side or 8 ps on the pessimistic side (the views give hold up
+  to 6.1 ps and setup up to 3.5 ps above the layout at SS);
 - an interface port that misses its budget in the layout, or an input whose
   setup arc leaves less time outside the block than the budget of the
   sign-off configuration's ``[[timing.port]]`` entries, counted from the

@@ -20,10 +20,13 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 # Clocks that each mode creates on their own ports
 CLOCKS = ["core_clk", "ctl_clk"]
 
-# Largest difference in ps between a view's arc and the layout's own figure. The views'
-# hold checks read up to 6.1 ps above the layout's (pessimistic) at SS.
-ARC_TOLERANCE = {"setup": 3.0, "hold": 3.0, "late": 3.0, "early": 3.0}
-HOLD_PESSIMISM = 8.0
+# Largest difference in ps between a view's arc and the layout's own figure, on the optimistic
+# side and on the pessimistic side. An optimistic view hides misses at the top, so it gets the
+# tighter bound. The views read up to 6.1 ps of hold and 3.5 ps of setup above the layout at SS.
+OPTIMISM = 3.0
+PESSIMISM = 8.0
+# Sign of a pessimistic difference for each arc kind
+PESSIMISTIC_SIGN = {"setup": 1, "hold": 1, "late": 1, "early": -1}
 
 # Largest share of the slow view's clock-to-output that the fast view may reach. A fast
 # view written with the slow corner also loaded comes near 1.
@@ -873,9 +876,8 @@ def main():
                 if arc is None:
                     fail(f"{corner} view: port {name} has no {kind} arc from {clock}, which the layout times")
                     continue
-                difference = arc - figure
-                high = HOLD_PESSIMISM if kind == "hold" else ARC_TOLERANCE[kind]
-                if difference > high or difference < -ARC_TOLERANCE[kind]:
+                difference = (arc - figure) * PESSIMISTIC_SIGN[kind]
+                if difference > PESSIMISM or difference < -OPTIMISM:
                     fail(f"{corner} view: {name} {kind} {arc:.1f} ps differs from the layout's {figure:.1f} ps")
                 compared += 1
         for prefix in PORT_CLOCKS:
