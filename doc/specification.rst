@@ -397,17 +397,25 @@ which had one read path, are in the run record Sign-off of the frozen RTL.
    * - ``throughput_whole_pct``
      - packets that each hold one whole 103-byte ClientHello
      - 125.00 (64 beats and 16 records in 64 cycles)
-
    * - ``throughput_complete_merge_pct``
      - single-beat packets, each with one 26-byte record that completes its
        message with byte 50, whose word needs a merge read
      - 102.44 (63 beats and 63 records in 123 cycles)
 
-The locked goal holds ``throughput_pct`` at 100 or more, and the testbench
-fails a run in which any of the other figures is below 100. The last window
-is held near 100 by the state port, since every packet's first record reads
-the state while the records before it write theirs (three packets, then three
-cycles held). With four walk requests it gave 97.67 (129 cycles).
+The locked goals hold ``throughput_pct``, ``throughput_short_pct``,
+``throughput_two_reads_pct``, ``throughput_complete_pct`` and
+``throughput_whole_pct`` at 100 or more, and the testbench fails a run in
+which any figure of the table is below 100. The last window is held near 100
+by the state port, since every packet's first record reads the state while
+the records before it write theirs (three packets, then three cycles held).
+With four walk requests it gave 97.67 (129 cycles).
+
+One pattern misses the requirement. Records of 27 to 31 bytes that fill
+2-byte gaps 128 bytes apart put both edge words of every fill into the same
+two buffer macros, and each of those single-port macros then needs a read and
+a write for every fill, 2.0 cycles against an allowance of 1.84. ``make sim
+TEST=gaps`` measures 96.39 over 32 packets of eight such records. No write
+queue size or push order mends it, and it stays open (Design review, R20).
 
 Name latency
 ~~~~~~~~~~~~
