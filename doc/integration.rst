@@ -412,7 +412,7 @@ views of run 010's layouts:
      - only the verdict of a fragment whose message length disagrees with
        its context's, as above
    * - netlist, GDS and parasitics
-     - differ by the ECO's 113 added cells and 2 removed inverters in the
+     - differ by the ECO's 114 added cells and 1 removed repair cell in the
        range-merge unit
    * - timing views
      - every interface arc within 1.2 ps of the base revision's
@@ -426,12 +426,13 @@ starts rest on two proofs that name no reset: the routed netlist against the
 patched RTL's synthesized netlist, register by register, in sign-off, and that
 netlist against the patched RTL. The proof from reset finds a difference 9
 core cycles from the start of the reset on a copy of the routed netlist in
-which one of the ECO's cells is inverted (``make eco-equiv-routed-broken`` on
-the layout of commit 5194cec).
+which one of the ECO's cells is inverted (``make eco-equiv-routed-broken``,
+on the layout of commit 5194cec and again in the release run).
 
-Both revisions carry a second read path in the buffer bank and a queue of
-four walk requests, added after the freeze to keep the record stream within
-its throughput requirement for short fragments that each need two edge-word
-reads and for packets of short whole messages (Spicebush-HRE specification,
-section Throughput). The ports, the outline and the macros are unchanged by
-them.
+Both revisions carry a second read path in the buffer bank, a queue of eight
+walk requests and a write queue of nine entries, added after the freeze to
+keep the record stream within its throughput requirement for short fragments
+that each need two edge-word reads, for packets of short whole messages and
+for completions whose last word needs a merge read (Spicebush-HRE
+specification, section Throughput). The ports, the outline and the macros
+are unchanged by them.

@@ -12,8 +12,8 @@ gds = "build/hre_eco/final.gds"
 [frozen]
 start = "build/hre/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["rebuffer17233", "rebuffer17234"]
-reason = "the two repair inverters that passed the class bit on to the M2 rules are removed, and the new class bit drives their loads directly, so that their delay leaves the ECO's path"
+except = ["_070156_"]
+reason = "the inverter that passed the class bit on to the M2 rules in the base layout is removed, and the new class bit drives its loads directly, so that its delay leaves the ECO's path"
 
 [[goal]]
 figure = "eco_cells"
