@@ -30,11 +30,11 @@ paths (R14).
 
 Every testbench run named below for the base revision passes on the frozen
 RTL of commit 039ca63, in the bench check of the run recorded as Sign-off of
-the frozen RTL, and on the RTL of commit 5194cec in both revisions, in the
-whole sign-off runs of the run record Walk request queue and sign-off of both
-revisions. That record also gives the layout of both revisions, with zero
-global-routing overflow. Runs at 48 contexts are in the run record Testbench
-at 48 contexts and the walk queue's wrap.
+the frozen RTL, and on the RTL of commit 5288595 in both revisions, in the
+whole sign-off runs of ``make signoff`` in the run record Closure of the
+post-freeze review (run 012). That record also gives the layout of both
+revisions, with zero global-routing overflow. ``make sim-contexts`` runs at
+48 to 60 contexts are in Testbench, section Other numbers of contexts.
 
 .. list-table::
    :header-rows: 1

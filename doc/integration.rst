@@ -30,8 +30,8 @@ Layout figures
 --------------
 
 Every figure below that these notes quote comes from the layout of commit
-5194cec and its sign-off (run record Walk request queue and sign-off of both
-revisions, run 010). The two revisions share them unless a row says
+5288595 and its sign-off in ``make signoff`` (run record Closure of the
+post-freeze review, run 012). The two revisions share them unless a row says
 otherwise. Figures marked as estimates rest on the memory macros, whose
 Liberty is a typical view only and whose GDS is an outline.
 
@@ -42,15 +42,16 @@ Liberty is a typical view only and whose GDS is an outline.
      - value
      - source
    * - ``core_clk`` insertion and skew, macro clock pins included
-     - 287.9 ps and 33.4 ps at SS, 196.6 ps and 27.1 ps at FF
+     - 279.8 ps and 46.8 ps at SS, 192.0 ps and 32.5 ps at FF
      - the project's clock check (``make checks``)
    * - ``ctl_clk`` insertion and skew
-     - 65.1 ps and 6.2 ps at SS, 41.9 ps and 4.8 ps at FF
+     - 58.3 ps and 5.2 ps at SS, 37.5 ps and 3.7 ps at FF
      - the project's clock check
-   * - mean clock arrival at the registers, from which the port budgets count
-     - ``core_clk`` 263.8 ps at SS, 207.6 ps at TT, 178.5 ps at FF;
-       ``ctl_clk`` 61.1, 46.5 and 39.3 ps
-     - sign-off, timing (with the BUFx4 driver on the clock pins)
+   * - clock arrival from which the port budgets count, late and early
+     - ``core_clk`` 263.8 and 224.9 ps at SS, 205.2 and 176.3 ps at TT,
+       176.2 and 150.1 ps at FF; ``ctl_clk`` 47.0 and 40.2, 37.6 and 32.2,
+       32.9 and 28.4 ps
+     - the hand-off check (``make check-handoff``)
    * - setup and hold, functional mode
      - +112.3 ps at SS (ECO revision +103.1 ps), +8.8 ps hold at FF
      - sign-off, slack
@@ -66,11 +67,11 @@ Liberty is a typical view only and whose GDS is an outline.
        block's share of 2% (14 mV) per rail; ECO revision 1.661% and 1.813%
      - sign-off, ir, with the feed points below
    * - scan chains
-     - 8 chains of 1,869 and 1,870 flops, 2 lockup latches
+     - 8 chains of 1,918 and 1,919 flops, 2 lockup latches
      - the project's scan check
 
 The flow's own timing of the same layout reads the tree a little
-differently (302.3 ps of ``core_clk`` insertion at SS in its final report),
+differently (293.8 ps of ``core_clk`` insertion at SS in its final report),
 because it takes the latest arrival over its two loaded corners. Balance
 against the figures of the table.
 
@@ -393,7 +394,7 @@ range-merge unit, so that a fragment whose message length differs from its
 context's recorded one, or that ends past it, drops the context with
 MALFORMED (rule 11 in Spicebush-HRE interface), where the base revision
 truncates it. Either drops into the same place on the chip. Compared on the
-views of run 010's layouts:
+views of run 012's layouts:
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +416,8 @@ views of run 010's layouts:
      - differ by the ECO's 114 added cells and 1 removed repair cell in the
        range-merge unit
    * - timing views
-     - every interface arc within 1.2 ps of the base revision's
+     - the worst arc of each interface within 0.1 ps of the base
+       revision's at every corner
    * - SDC files
      - the same commands; only the reference pins of the port budgets may
        name other registers
