@@ -166,18 +166,17 @@ ci-flow: synth place equiv early check-floorplan eco-equiv
 
 # Both revisions to GDS, the project's own checks, then every sign-off check of each, with
 # the main figures recorded in runs/signoff.csv, and the hand-off constraints against the
-# constraints that each sign-off run read. The two sign-off runs go side by side on seven
-# cores each, the second a minute later so that their records are not written at once.
-# RELEASE=--release applies the release bars.
+# constraints that each sign-off run read. The two sign-off runs go one after the other:
+# side by side, the second was killed for lack of memory during its DRC. The second runs
+# even when the first fails, so that both verdicts are printed.
+# RELEASE=--release RECORD= applies the release bars and compares with the committed record.
 RECORD ?= --record
 RELEASE ?=
 SIGNOFF_CORES ?= 7
 .PHONY: signoff
 signoff: gds eco checks netlist-sims handoff check-handoff check-handoff-broken eco-checks
-	signoff run signoff/$(TOP).toml $(RECORD) $(RELEASE) -j $(SIGNOFF_CORES) & base=$$!; \
-	sleep 60; \
+	signoff run signoff/$(TOP).toml $(RECORD) $(RELEASE) -j $(SIGNOFF_CORES); base=$$?; \
 	signoff run signoff/$(TOP)_eco.toml $(RECORD) $(RELEASE) -j $(SIGNOFF_CORES); eco=$$?; \
-	wait $$base; base=$$?; \
 	echo "sign-off exit codes: $(TOP) $$base, $(TOP)_eco $$eco"; \
 	test $$base -eq 0 && test $$eco -eq 0
 	$(MAKE) check-handoff-signoff
