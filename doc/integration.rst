@@ -26,12 +26,22 @@ and you may route between them. The block needs no halo of its own beyond
 the die, because the core already lies 2.160 um inside its west and east
 edges and 1.620 um inside its north and south edges.
 
+Inside the block, the plan puts the sixteen buffer memories in two rows of
+four facing pairs, and neighbouring pairs stand back to back: in each row
+macros 2 and 1, and 6 and 5 (north), and 10 and 9, and 14 and 13 (south),
+abut along their edges without pins. The router warns of these four pairs
+(``DRT-9957``: their obstructions meet). Its own check found no violation,
+and the sign-off DRC sees each memory as an outline only, so the spacing
+between shapes near those edges in the memories' real layouts has not been
+checked. Check those four edges in the chip's DRC once the memories' layouts
+are merged (router warning in run 012).
+
 Layout figures
 --------------
 
 Every figure below that these notes quote comes from the layout of commit
-5288595 and its sign-off in ``make signoff`` (run record Closure of the
-post-freeze review, run 012). The two revisions share them unless a row says
+274d630 and its sign-off in ``make signoff`` from a clean clone (run record
+Sign-off for release 1.0, run 012). The two revisions share them unless a row says
 otherwise. Figures marked as estimates rest on the memory macros, whose
 Liberty is a typical view only and whose GDS is an outline.
 
@@ -53,18 +63,19 @@ Liberty is a typical view only and whose GDS is an outline.
        32.9 and 28.4 ps
      - the hand-off check (``make check-handoff``)
    * - setup and hold, functional mode
-     - +112.3 ps at SS (ECO revision +103.1 ps), +8.8 ps hold at FF
+     - +69.5 ps setup at SS (ECO revision +69.3 ps), +11.1 ps hold at FF
+       and +27.0 ps at SS
      - sign-off, slack
    * - power on the workload, TT, 850 MHz
-     - 117.7 mW: memory macros 100.5 mW (estimate), combinational 6.9,
-       sequential 5.8, clock 4.4; leakage 2.7 mW of the total
+     - 117.0 mW: memory macros 100.5 mW (estimate), combinational 6.4,
+       sequential 5.7, clock 4.4; leakage 2.7 mW of the total
      - sign-off, power
    * - supply current
-     - about 168 mA into VDD and out of VSS (117.7 mW at 0.7 V)
+     - about 167 mA into VDD and out of VSS (117.0 mW at 0.7 V)
      - from the power above
    * - static IR drop, bump to cells
-     - 1.660% (11.6 mV) on VDD and 1.813% (12.7 mV) on VSS, against the
-       block's share of 2% (14 mV) per rail; ECO revision 1.661% and 1.813%
+     - 1.637% (11.5 mV) on VDD and 1.788% (12.5 mV) on VSS, against the
+       block's share of 2% (14 mV) per rail; ECO revision 1.637% and 1.789%
      - sign-off, ir, with the feed points below
    * - scan chains
      - 8 chains of 1,918 and 1,919 flops, 2 lockup latches
@@ -293,7 +304,7 @@ which can hide hold misses at the top. The constraints are read with
 ``::hre_views`` set, which leaves out ``set_driving_cell``, because a timing
 model can add a driver's delay to every arc. The clock arcs start at the
 clock pins, so they include the block's own clock tree. On the layout of run
-010 the fast view's clock-to-output is at most 62% of the slow view's, and
+012 the fast view's clock-to-output is at most 63% of the slow view's, and
 the typical view lies between them.
 
 Note what the views leave out:
@@ -330,7 +341,7 @@ views. Times are in ps and loads in fF, the units of the kit's libraries,
 because the file has no ``set_units``. The functional SDC holds ``scan_en``
 and ``scan_mode`` at 0, and the shift SDC holds both at 1.
 
-Every hand-off SDC of run 010's layout held the same commands as the
+Every hand-off SDC of run 012's layout held the same commands as the
 constraints that sign-off read at the same mode and corner (its
 ``timing/MODE/CORNER/effective.sdc``), for both revisions, once times were
 scaled to ns. Only the reference pins differ, because sign-off extracts the
@@ -429,7 +440,8 @@ patched RTL's synthesized netlist, register by register, in sign-off, and that
 netlist against the patched RTL. The proof from reset finds a difference 9
 core cycles from the start of the reset on a copy of the routed netlist in
 which one of the ECO's cells is inverted (``make eco-equiv-routed-broken``,
-on the layout of commit 5194cec and again in the release run).
+on the layout of commit 5194cec and again in the release run, where the
+checker found the difference at frame 18 in 47 s).
 
 Both revisions carry a second read path in the buffer bank, a queue of eight
 walk requests and a write queue of nine entries, added after the freeze to
