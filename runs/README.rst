@@ -117,3 +117,12 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - as 010
      - as 010
      - as 010
+   * - `012-release-1.0 <012-release-1.0.rst>`_
+     - 274d630 (clean clone; first attempt on 5e926d9)
+     - sign-off of both revisions, SIGNOFF PASS
+     - +69.5 (ECO revision +69.3)
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 12,001 (ECO revision 12,016)
