@@ -116,12 +116,22 @@ $(NETLIST): $(STAMPS)/synth.hash
 # Counter high bits
 -include tests/counters/counters.mk
 
-# Testbench in the simulator; TEST=name picks one run, SEED=n draws another start
+# Testbench in the simulator; TEST=name picks one run, SEED=n draws another start, and
+# RTL_COPY=folder runs the bench on a copy of rtl/ there, such as one with a fault put in by hand
 TEST ?=
 SEED ?= 1
+RTL_COPY ?=
+SIM_DIR := $(if $(RTL_COPY),$(BUILD)/sim-copy,$(BUILD)/sim)
+SIM_DESIGN := $(if $(RTL_COPY),$(SIM_DIR)/design.json,design.json)
 sim:
 	$(call need_tool,$(SIM_VERSION),the simulator)
-	$(RUN_SIM) design=design.json dir=$(BUILD)/sim 'simulator=$(SIM)' test=$(TEST) seed=$(SEED)
+ifneq ($(RTL_COPY),)
+	@mkdir -p $(SIM_DIR)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = [sys.argv[1] + name[3:] if name.startswith("rtl/") else name for name in design["files"]]; \
+	  print(json.dumps(design, indent=2))' $(abspath $(RTL_COPY)) > $(SIM_DESIGN)
+endif
+	$(RUN_SIM) design=$(SIM_DESIGN) dir=$(SIM_DIR) 'simulator=$(SIM)' test=$(TEST) seed=$(SEED)
 
 # The bench on a copy of the RTL with another number of contexts, 48 to 64 in steps of four
 # (outside CI). Every run passes at each count, and below 64 the limits run also sends records
