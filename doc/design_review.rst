@@ -30,9 +30,10 @@ paths (R14).
 
 Every testbench run named below for the base revision passes on the frozen
 RTL of commit 039ca63, in the bench check of the run recorded as Sign-off of
-the frozen RTL, and on the RTL of commit 274d630 in both revisions, in the
-whole sign-off runs of ``make signoff`` in the run record Sign-off for
-release 1.0 (run 012). That record also gives the layout of both
+the frozen RTL, and on the RTL of commits 274d630 and 5591b3d, which is the
+same, in both revisions, in the whole sign-off runs of ``make signoff`` in the run records Sign-off for
+release 1.0 (run 012) and Release 1.0 (run 013, commit 5591b3d, with the
+release bars). They also give the layout of both
 revisions, with zero global-routing overflow. ``make sim-contexts`` runs at
 48 to 60 contexts are in Testbench, section Other numbers of contexts.
 

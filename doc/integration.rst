@@ -34,15 +34,16 @@ abut along their edges without pins. The router warns of these four pairs
 and the sign-off DRC sees each memory as an outline only, so the spacing
 between shapes near those edges in the memories' real layouts has not been
 checked. Check those four edges in the chip's DRC once the memories' layouts
-are merged (router warning in run 012).
+are merged (router warning in runs 012 and 013).
 
 Layout figures
 --------------
 
-Every figure below that these notes quote comes from the layout of commit
-274d630 and its sign-off in ``make signoff`` from a clean clone (run record
-Sign-off for release 1.0, run 012). The two revisions share them unless a row says
-otherwise. Figures marked as estimates rest on the memory macros, whose
+Every figure below that these notes quote comes from the release run of
+commit 5591b3d (tag ``v1.0``), its ``make signoff`` with the release bars
+from a clean clone (run record Release 1.0, run 013). Its layouts are those
+of run 012 byte for byte. The two revisions share the figures unless a row
+says otherwise. Figures marked as estimates rest on the memory macros, whose
 Liberty is a typical view only and whose GDS is an outline.
 
 .. list-table::
@@ -303,8 +304,8 @@ the fast view takes figures from the slow corner (here the minimum period),
 which can hide hold misses at the top. The constraints are read with
 ``::hre_views`` set, which leaves out ``set_driving_cell``, because a timing
 model can add a driver's delay to every arc. The clock arcs start at the
-clock pins, so they include the block's own clock tree. On the layout of run
-012 the fast view's clock-to-output is at most 63% of the slow view's, and
+clock pins, so they include the block's own clock tree. In run 013 the fast
+view's clock-to-output is at most 63% of the slow view's, and
 the typical view lies between them.
 
 Note what the views leave out:
@@ -341,7 +342,7 @@ views. Times are in ps and loads in fF, the units of the kit's libraries,
 because the file has no ``set_units``. The functional SDC holds ``scan_en``
 and ``scan_mode`` at 0, and the shift SDC holds both at 1.
 
-Every hand-off SDC of run 012's layout held the same commands as the
+Every hand-off SDC of run 013 held the same commands as the
 constraints that sign-off read at the same mode and corner (its
 ``timing/MODE/CORNER/effective.sdc``), for both revisions, once times were
 scaled to ns. Only the reference pins differ, because sign-off extracts the
@@ -405,7 +406,7 @@ range-merge unit, so that a fragment whose message length differs from its
 context's recorded one, or that ends past it, drops the context with
 MALFORMED (rule 11 in Spicebush-HRE interface), where the base revision
 truncates it. Either drops into the same place on the chip. Compared on the
-views of run 012's layouts:
+views of run 013:
 
 .. list-table::
    :header-rows: 1
@@ -440,8 +441,8 @@ patched RTL's synthesized netlist, register by register, in sign-off, and that
 netlist against the patched RTL. The proof from reset finds a difference 9
 core cycles from the start of the reset on a copy of the routed netlist in
 which one of the ECO's cells is inverted (``make eco-equiv-routed-broken``,
-on the layout of commit 5194cec and again in the release run, where the
-checker found the difference at frame 18 in 47 s).
+on the layout of commit 5194cec and again in runs 012 and 013, where the
+checker found the difference at frame 18 in 47 s and 63 s).
 
 Both revisions carry a second read path in the buffer bank, a queue of eight
 walk requests and a write queue of nine entries, added after the freeze to

@@ -258,7 +258,8 @@ own pending rows do not hold a release open.
 Not run, or estimates
 ~~~~~~~~~~~~~~~~~~~~~
 
-- The release bars on this commit (above).
+- The release bars on this commit (above). They ran on commit 5591b3d, which
+  differs only in documents, in run 013 (run record Release 1.0).
 - DRC on the other 904 windows of the die; a ``--seed`` draw of other
   windows and mutants was not run.
 - Paths through the memory macros, their power and the IR drop rest on

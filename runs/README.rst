@@ -126,3 +126,12 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - 0
      - 0
      - 12,001 (ECO revision 12,016)
+   * - `013-release-1.0 <013-release-1.0.rst>`_
+     - 5591b3d (clean clone, tag ``v1.0``)
+     - release run of both revisions, SIGNOFF PASS with ``--release``
+     - +69.5 (ECO revision +69.3)
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 12,001 (ECO revision 12,016)
