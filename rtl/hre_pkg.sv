@@ -44,16 +44,18 @@ package hre_pkg;
   localparam int COUNT_CUT = 8;
   localparam int COUNT_NAMES = 9;
 
-  // Buffer macro that holds word w of context c
+  // Buffer macro that holds word w of context c: (c / 4 + w) mod M. Consecutive words lie in
+  // consecutive macros, so a context's words share a macro only M words apart.
   function automatic logic [$clog2(MACROS)-1:0] bank_macro(input logic [CTX_W-1:0] ctx, input logic [WORD_W-1:0] word);
     int unsigned sum;
-    sum = int'(ctx) / 4 + int'(word) % 4;
+    sum = int'(ctx) / 4 + int'(word);
     return ($clog2(MACROS))'(sum % MACROS);
   endfunction
 
-  // Address of word w of context c inside its macro: {w mod 4, c mod 4, w / 4}
+  // Address of word w of context c inside its macro: {c mod 4, w}. In macro m, the contexts of
+  // one value of c mod 4 hold word w only in group (m - w) mod M, so each address serves one word.
   function automatic logic [7:0] bank_address(input logic [CTX_W-1:0] ctx, input logic [WORD_W-1:0] word);
-    return {word[1:0], ctx[1:0], word[5:2]};
+    return {ctx[1:0], word};
   endfunction
 
 endpackage
