@@ -112,7 +112,7 @@ proc read_mode {mode view files} {
 }
 
 # Constraints of one mode at one corner, exactly as sign-off reads them
-# The timer writes them out, so that the port budgets that the helper places at the mean
+# The timer writes them out, so that the port budgets that at_mean_arrival places at the mean
 # clock arrival name the clock pin of the register nearest that mean at this corner, and
 # the file calls no procedure. The first lines name the files read and their digests.
 if {[string match sdc_* $view]} {
