@@ -98,13 +98,18 @@ set buffer_width [expr {double([$buffer_master getWidth]) / $dbu}]
 set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
 set channel $::env(CHANNEL_WIDTH)
 set pair_width [expr {2 * $buffer_width + $channel}]
-set gap [expr {$core_urx - $core_llx - 4 * $pair_width}]
-set gap_needed [expr {$::env(MIN_ROW_WIDTH) + 2 * $::env(MACRO_ROWS_HALO_X)}]
-if {$gap < $gap_needed} {
-  error [format "floorplan: middle gap %.2f um, at least %.2f needed" $gap $gap_needed]
+set back_gap $::env(BACK_TO_BACK_GAP)
+set halo_x $::env(MACRO_ROWS_HALO_X)
+if {$back_gap > 2 * $halo_x} {
+  error [format "floorplan: back-to-back gap %.3f um would hold a row piece, at most %.3f" $back_gap [expr {2 * $halo_x}]]
 }
-set pair_x [list $core_llx [expr {$core_llx + $pair_width}] \
-  [expr {$core_urx - 2 * $pair_width}] [expr {$core_urx - $pair_width}]]
+set gap [expr {$core_urx - $core_llx - 4 * $pair_width - 2 * $back_gap}]
+set gap_needed [expr {$::env(MIN_ROW_WIDTH) + 2 * $halo_x}]
+if {$gap < $gap_needed} {
+  error [format "floorplan: middle gap %.3f um, at least %.3f needed" $gap $gap_needed]
+}
+set pair_x [list $core_llx [expr {$core_llx + $pair_width + $back_gap}] \
+  [expr {$core_urx - 2 * $pair_width - $back_gap}] [expr {$core_urx - $pair_width}]]
 set north_y [expr {$core_ury - $buffer_height - 0.048}]
 set south_y [expr {$core_lly + 0.048}]
 foreach row {north south} y [list $north_y $south_y] first {0 8} orients {{R180 MX} {MY R0}} {
@@ -118,9 +123,41 @@ foreach row {north south} y [list $north_y $south_y] first {0 8} orients {{R180 
 }
 set band_lly [expr {double([[[lindex $buffers 8] getBBox] yMax]) / $dbu}]
 set band_ury [expr {double([[[lindex $buffers 0] getBBox] yMin]) / $dbu}]
-set gap_llx [expr {$core_llx + 2 * $pair_width}]
-set gap_urx [expr {$core_urx - 2 * $pair_width}]
-puts [format "floorplan: band %.2f to %.2f, middle gap %.2f to %.2f" $band_lly $band_ury $gap_llx $gap_urx]
+
+# Spacing that the buffer macros' obstructions need from each other, layer by layer
+set obstruction_spacing 0.0
+foreach box [$buffer_master getObstructions] {
+  set spacing [[$box getTechLayer] getSpacing [expr {min([$box getDX], [$box getDY])}] [$box getDY]]
+  set obstruction_spacing [expr {max($obstruction_spacing, double($spacing) / $dbu)}]
+}
+
+# Measure the back-to-back and middle gaps on the placed macros
+# place_macro has snapped them to the pin tracks, so the pin spans below follow these
+# edges and not the planned ones.
+set gap_llx $core_llx
+set gap_urx $core_urx
+foreach row {north south} first {0 8} {
+  set edges {}
+  foreach index {0 2 1 3 4 6 5 7} {
+    set box [[lindex $buffers [expr {$first + $index}]] getBBox]
+    lappend edges [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
+  }
+  foreach {west east} {1 2 5 6} {
+    set width [expr {[lindex $edges [expr {2 * $east}]] - [lindex $edges [expr {2 * $west + 1}]]}]
+    puts [format "floorplan: %s row back-to-back gap %.3f to %.3f, %.3f um" $row \
+      [lindex $edges [expr {2 * $west + 1}]] [lindex $edges [expr {2 * $east}]] $width]
+    if {$width < $obstruction_spacing - 0.0005 || $width > 2 * $halo_x + 0.0005} {
+      error [format "floorplan: back-to-back gap %.3f um, outside %.3f to %.3f" $width $obstruction_spacing [expr {2 * $halo_x}]]
+    }
+  }
+  set gap_llx [expr {max($gap_llx, [lindex $edges 7])}]
+  set gap_urx [expr {min($gap_urx, [lindex $edges 8])}]
+}
+if {$gap_urx - $gap_llx < $gap_needed} {
+  error [format "floorplan: placed middle gap %.3f um, at least %.3f needed" [expr {$gap_urx - $gap_llx}] $gap_needed]
+}
+puts [format "floorplan: band %.3f to %.3f, middle gap %.3f to %.3f (%.3f um), obstructions %.3f um apart at least" \
+  $band_lly $band_ury $gap_llx $gap_urx [expr {$gap_urx - $gap_llx}] $obstruction_spacing]
 
 # Range-list macro after the header unit, facing east to the range-merge unit
 set band_middle [expr {($band_lly + $band_ury) / 2}]
@@ -197,9 +234,9 @@ proc ports_of {pattern} {
 
 # Place the pins: stream and verdicts west, names east, the rest north in the gap
 set west_span "[format %.2f $band_lly]-[format %.2f $band_ury]"
-set north_span "[format %.2f [expr {$gap_llx + $::env(MACRO_ROWS_HALO_X)}]]-[format %.2f [expr {$gap_urx - $::env(MACRO_ROWS_HALO_X)}]]"
+set north_span "[format %.3f [expr {$gap_llx + $halo_x}]]-[format %.3f [expr {$gap_urx - $halo_x}]]"
 set clock_middle [expr {($gap_llx + $gap_urx) / 2}]
-set clock_span "[format %.2f [expr {$clock_middle - $::env(CLOCK_PIN_SPAN) / 2}]]-[format %.2f [expr {$clock_middle + $::env(CLOCK_PIN_SPAN) / 2}]]"
+set clock_span "[format %.3f [expr {$clock_middle - $::env(CLOCK_PIN_SPAN) / 2}]]-[format %.3f [expr {$clock_middle + $::env(CLOCK_PIN_SPAN) / 2}]]"
 set_io_pin_constraint -pin_names [concat [ports_of rec_*] [ports_of vrd_*]] -region left:$west_span
 set_io_pin_constraint -pin_names [ports_of sni_*] -region right:$west_span
 set_io_pin_constraint -pin_names {core_clk ctl_clk} -region top:$clock_span

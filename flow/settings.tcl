@@ -19,6 +19,13 @@ set ::env(DIE_AREA) {0 0 381.024 285.660}
 set ::env(CORE_MARGIN_X) 2.16
 set ::env(CORE_MARGIN_Y) 1.62
 set ::env(CHANNEL_WIDTH) 20.0
+# Neighbouring pairs stand back to back with a gap between them. The macros' obstructions
+# fill their outlines on M1 to M4, and the LEF counts an obstruction at its drawn width, so
+# on M4 the two facing edges are wide shapes that need 0.072 um, the spacing that the
+# abutted state macros broke. Rounded up to 0.144 um, four M3 and three M5 tracks, the
+# moved macros keep their pins where they were against the vertical tracks. The gap must
+# stay within the two 2 um row halos, so that it holds no row piece.
+set ::env(BACK_TO_BACK_GAP) 0.144
 set ::env(MIN_ROW_WIDTH) 14.0
 set ::env(MACRO_ROWS_HALO_X) 2.0
 set ::env(MACRO_ROWS_HALO_Y) 2.0
