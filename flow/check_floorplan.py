@@ -25,12 +25,13 @@ def read_settings(path):
 
 
 def read_lef(paths):
-    """Masters with class, size and pins (direction, use, signal pin boxes)."""
+    """Masters with class, size, pins (direction, use, signal pin boxes) and obstructions."""
     masters = {}
     for path in paths:
         master = None
         pin = None
         in_port = False
+        in_obstruction = False
         layer = None
         with open(path) as file:
             for line in file:
@@ -38,7 +39,7 @@ def read_lef(paths):
                 if not words:
                     continue
                 if words[0] == "MACRO":
-                    master = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                    master = {"class": "", "size": (0.0, 0.0), "pins": {}, "obstructions": []}
                     masters[words[1]] = master
                 elif master is None:
                     continue
@@ -59,14 +60,55 @@ def read_lef(paths):
                     layer = words[1]
                 elif in_port and words[0] == "RECT":
                     pin["boxes"].append((layer, *map(float, words[1:5])))
+                elif words[0] == "OBS":
+                    in_obstruction = True
+                elif in_obstruction and words[0] == "LAYER":
+                    layer = words[1]
+                elif in_obstruction and words[0] == "RECT":
+                    master["obstructions"].append((layer, *map(float, words[1:5])))
                 elif words[0] == "END":
                     if in_port:
                         in_port = False
+                    elif in_obstruction:
+                        in_obstruction = False
                     elif pin is not None and len(words) > 1:
                         pin = None
                     elif len(words) > 1 and words[1] in masters:
                         master = None
     return masters
+
+
+def read_spacing(path):
+    """Spacing rules of each layer of a technology LEF: (least width, spacing) steps."""
+    rules = defaultdict(list)
+    layer = None
+    table = False
+    quoted = False
+    with open(path) as file:
+        for line in file:
+            inside = quoted or '"' in line
+            quoted ^= line.count('"') % 2 == 1
+            words = line.split("#")[0].split()
+            if inside or not words:
+                continue
+            if words[0] == "LAYER" and len(words) == 2:
+                layer = words[1]
+            elif words[0] == "END" and len(words) == 2 and words[1] == layer:
+                layer = None
+            elif layer and words[0] == "SPACING" and len(words) == 3:
+                rules[layer].append((0.0, float(words[1])))
+            elif layer and words[0] == "SPACINGTABLE":
+                table = True
+            elif table and words[0] == "WIDTH":
+                rules[layer].append((float(words[1]), max(float(word) for word in words[2:] if word != ";")))
+            if table and words[-1] == ";":
+                table = False
+    return rules
+
+
+def spacing_for(steps, width):
+    """Spacing that a shape of this width needs from its neighbours."""
+    return max((spacing for least, spacing in steps if least <= width + 1e-9), default=0.0)
 
 
 def def_statements(path, section):
@@ -289,6 +331,48 @@ def main():
                 faults.append(f"{member}: orientation {ORIENTS[macros[member]['place'][2]]}, expected {expect}")
     check.judge("macros", faults, f"{len(macros)} macros, orientations as planned, channels {min(widths):.3f} to {max(widths):.3f} um" if widths else "")
 
+    # Back-to-back pairs: apart by their obstructions' spacing, and within the row halos
+    # Rows are cut back 2 um from every macro, so a gap of 4 um or less holds no row. The
+    # middle gap is measured on the placed macros of each row.
+    halo_x, halo_y = float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"])
+    row_height = masters_row_height(masters, settings)
+    spacing = read_spacing(os.environ["TECH_LEF"])
+    obstructions = masters[settings["BUFFER_MACRO"]]["obstructions"]
+    needed = max((spacing_for(spacing[layer], min(x2 - x1, y2 - y1)) for layer, x1, y1, x2, y2 in obstructions), default=0.0)
+    widest = 2 * halo_x
+    least_middle = float(settings["MIN_ROW_WIDTH"]) + 2 * halo_x
+    faults = []
+    if not obstructions:
+        faults.append(f"{settings['BUFFER_MACRO']} has no obstructions in its LEF")
+    back_gaps = []
+    middles = {}
+    if len(buffers) == 16:
+        for row, first in (("north", 0), ("south", 8)):
+            order = [buffers[first + index] for index in (0, 2, 1, 3, 4, 6, 5, 7)]
+            for west, east in ((order[1], order[2]), (order[5], order[6])):
+                low, high = boxes[west][2], boxes[east][0]
+                pair = f"buffer macros {macro_index(west)} and {macro_index(east)}"
+                back_gaps.append(high - low)
+                if high - low < needed - 1e-6:
+                    faults.append(f"{pair}: gap {high - low:.3f} um, under the {needed:.3f} um that their obstructions need")
+                if high - low > widest + 1e-6:
+                    faults.append(f"{pair}: gap {high - low:.3f} um, over the {widest:.3f} um that holds no row")
+                bottom = min(boxes[west][1], boxes[east][1])
+                top = max(boxes[west][3], boxes[east][3])
+                for name, x, y, count, step in rows:
+                    if x < high - 1e-6 and low + 1e-6 < x + count * step and y < top - 1e-6 and bottom + 1e-6 < y + row_height:
+                        faults.append(f"row {name} in the gap between {pair}")
+            low, high = boxes[order[3]][2], boxes[order[4]][0]
+            middles[row] = (low, high)
+            if high - low < least_middle - 1e-6:
+                faults.append(f"{row} middle gap {low:.3f} to {high:.3f} um, {high - low:.3f} um wide, under {least_middle:.3f}")
+    detail = ""
+    if back_gaps:
+        detail = (f"back-to-back {min(back_gaps):.3f} to {max(back_gaps):.3f} um ({needed:.3f} to {widest:.3f} allowed) with no row; middle "
+                  + ", ".join(f"{row} {low:.3f} to {high:.3f} ({high - low:.3f} um)" for row, (low, high) in middles.items())
+                  + f", at least {least_middle:.3f}")
+    check.judge("macro gaps", faults, detail)
+
     # Data-flow order in the band
     faults = []
     if roles["RANGE_MACRO"] and roles["STATE_MACRO"] and roles["NAME_MACRO"]:
@@ -323,8 +407,6 @@ def main():
     check.judge("band order", faults, f"macros west to east as planned; unit registers at mean x: {order} um")
 
     # Keep-outs: rows and cells clear of every macro's halo, no row too short for a tap
-    halo_x, halo_y = float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"])
-    row_height = masters_row_height(masters, settings)
     faults = []
     for name, x, y, count, step in rows:
         width = count * step
@@ -376,11 +458,14 @@ def main():
         detail = f"density {density:.1f}% (limit {limit:.0f}%), {inside} of {members} range-merge cells inside"
     check.judge("low-density region", faults, detail if floorplan["blockages"] else "")
 
-    # Pins: sides by prefix, within the band or the middle gap, on allowed layers
-    north_row = [boxes[n] for n in buffers[:8]] if len(buffers) == 16 else []
-    band = (max(boxes[n][3] for n in buffers[8:]), min(boxes[n][1] for n in buffers[:8])) if north_row else (core[1], core[3])
-    gaps = sorted((b[0], b[2]) for b in north_row)
-    gap = max(((gaps[i][1], gaps[i + 1][0]) for i in range(len(gaps) - 1)), key=lambda g: g[1] - g[0]) if gaps else (core[0], core[2])
+    # Pins: sides by prefix, within the band or the north row's placed middle gap less its
+    # halos, clocks near the gap's middle, on allowed layers
+    band = (max(boxes[n][3] for n in buffers[8:]), min(boxes[n][1] for n in buffers[:8])) if len(buffers) == 16 else (core[1], core[3])
+    gap = middles.get("north", (core[0], core[2]))
+    span = (gap[0] + halo_x, gap[1] - halo_x)
+    clock_half = float(settings["CLOCK_PIN_SPAN"]) / 2
+    clock_span = ((gap[0] + gap[1]) / 2 - clock_half, (gap[0] + gap[1]) / 2 + clock_half)
+    outside = []
     layers = [f"M{i}" for i in range(1, int(settings["MAX_ROUTING_LAYER"][1:]) + 1)]
     sides = {"rec_": "west", "vrd_": "west", "sni_": "east", "csr_": "north", "scan_": "north",
              "core_clk": "north", "ctl_clk": "north", "core_rst_n": "north", "ctl_rst_n": "north"}
@@ -403,12 +488,17 @@ def main():
             faults.append(f"{name} on the {edge} edge, planned {sides[prefix]}")
         elif edge in ("west", "east") and not band[0] <= y <= band[1]:
             faults.append(f"{name} at y {y:.2f}, outside the band {band[0]:.2f} to {band[1]:.2f}")
-        elif edge == "north" and not gap[0] <= x <= gap[1]:
-            faults.append(f"{name} at x {x:.2f}, outside the gap {gap[0]:.2f} to {gap[1]:.2f}")
+        elif edge == "north" and not span[0] - 1e-6 <= x <= span[1] + 1e-6:
+            outside.append(f"{name} at x {x:.3f}")
+        if prefix in ("core_clk", "ctl_clk") and not clock_span[0] - 1e-6 <= x <= clock_span[1] + 1e-6:
+            faults.append(f"{name} at x {x:.3f}, outside the clock span {clock_span[0]:.3f} to {clock_span[1]:.3f}")
         for layer in pin["layers"]:
             if layer not in layers:
                 faults.append(f"{name} on {layer}")
-    check.judge("pins", faults, ", ".join(f"{side} {count}" for side, count in sorted(counts.items())) + f", layers {layers[0]} to {layers[-1]}")
+    if outside:
+        faults.insert(0, f"{len(outside)} north pins outside the north span {span[0]:.3f} to {span[1]:.3f}, first {outside[0]}")
+    check.judge("pins", faults, ", ".join(f"{side} {count}" for side, count in sorted(counts.items()))
+                + f", north within {span[0]:.3f} to {span[1]:.3f}, clocks within {clock_span[0]:.3f} to {clock_span[1]:.3f}, layers {layers[0]} to {layers[-1]}")
 
     # Routing layers of the flow
     faults = []

@@ -59,8 +59,9 @@ $(BUILD)/pictures/layout.png $(BUILD)/pictures/congestion.png &: $(BUILD)/place.
 	PICTURE_DEF=$(BUILD)/place.def PICTURE_DIR=$(@D) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl
 
-# Floorplan and scan targets, then the same check on a layout with one macro turned,
-# which it must refuse
+# Floorplan and scan targets, then the same check on layouts that it must refuse: one
+# macro turned, the units' order swapped, a back-to-back pair abutted, and a pair moved
+# toward the middle gap with a row behind it
 check-floorplan: $(BUILD)/place.def $(BUILD)/floorplan.def
 	python3 flow/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def
 	@echo "check-floorplan: a layout with one buffer macro turned must fail"
@@ -77,6 +78,23 @@ check-floorplan: $(BUILD)/place.def $(BUILD)/floorplan.def
 	  --placed $(BUILD)/place.def > $(BUILD)/swapped_units.log
 	grep -q 'u_walker (mean y .*) is not south of u_write' $(BUILD)/swapped_units.log
 	@echo "check-floorplan: the swapped plan was refused as it must be"
+	@echo "check-floorplan: a layout with buffer macros 2 and 1 abutted must fail"
+	sed -f tests/cases/abutted_pair.sed $(BUILD)/place.def > $(BUILD)/abutted_pair.def
+	! cmp -s $(BUILD)/place.def $(BUILD)/abutted_pair.def
+	! python3 flow/check_floorplan.py --floorplan $(BUILD)/floorplan.def \
+	  --placed $(BUILD)/abutted_pair.def > $(BUILD)/abutted_pair.log
+	grep -q 'buffer macros 2 and 1: gap 0.000 um, under the' $(BUILD)/abutted_pair.log
+	@echo "check-floorplan: the abutted pair was refused as it must be"
+	@echo "check-floorplan: a layout with buffer macros 1 and 3 moved 13 um east, a row behind them, must fail"
+	python3 tests/cases/spread_macro_pair.py --def $(BUILD)/place.def --shift 13 --out $(BUILD)/spread_pair.def
+	! python3 flow/check_floorplan.py --floorplan $(BUILD)/floorplan.def \
+	  --placed $(BUILD)/spread_pair.def > $(BUILD)/spread_pair.log
+	grep -q 'buffer macros 2 and 1: gap 13.144 um, over the' $(BUILD)/spread_pair.log
+	grep -q 'row ROW_gap in the gap between buffer macros 2 and 1' $(BUILD)/spread_pair.log
+	grep -q 'north middle gap 188.304 to 205.720 um, .* under' $(BUILD)/spread_pair.log
+	grep -q 'north pins outside the north span 190.304 to 203.720' $(BUILD)/spread_pair.log
+	grep -q 'core_clk at x .*, outside the clock span' $(BUILD)/spread_pair.log
+	@echo "check-floorplan: the spread pair was refused as it must be"
 
 # Faults that the flow's own checks must refuse: a constraint that matches nothing,
 # an unconstrained endpoint, overlapping macros and an open supply pin
