@@ -92,14 +92,21 @@ Memories
      - 1
      - name bytes, eight a word
 
-Word w of context c lives in buffer macro (c / 4 + w mod 4) mod M at address
-{w mod 4, c mod 4, w / 4}, where M is the number of buffer macros, a quarter
-of the number of contexts. A fragment's consecutive words therefore land in
-consecutive macros, which alternate in parity when M is even. Every macro is
-single-port without a byte mask, so a partial word is written by a merge
-read, a merge and a full write. The phases of the 64 contexts stay in
-flip-flops, so a core reset makes every context idle at once and no memory is
-ever read before it was written.
+Word w of context c lives in buffer macro (c / 4 + w) mod M at address
+{c mod 4, w}, where M is the number of buffer macros, a quarter of the number
+of contexts. The map is one-to-one for every M from 12 to 16. In macro m, the
+contexts with one value of c mod 4 hold word w only in group (m - w) mod M,
+so each of the 256 addresses of a macro serves exactly one word of one
+context. A fragment's consecutive words land in consecutive macros, which
+alternate in parity when M is even, and a context's words share a macro only
+M words (384 to 512 bytes) apart. At 64 contexts each context has four words
+in every macro. Words 0 to 3 of every context lie in the same macros as with
+the map of release 1.0, which kept a context in four macros.
+
+Every macro is single-port without a byte mask, so a partial word is written
+by a merge read, a merge and a full write. The phases of the 64 contexts stay
+in flip-flops, so a core reset makes every context idle at once and no memory
+is ever read before it was written.
 
 Pipeline
 --------
@@ -250,9 +257,10 @@ beside a merge read of an odd one. The walker receives the register of
 the path that it read, through a 2:1 select after the two read registers.
 
 With an odd number of buffer macros (52 or 60 contexts) the last macro and
-macro 0 are both even, so a fragment whose words wrap from the last macro to
-macro 0 needs both reads on the even path and takes two cycles for them. At
-64 contexts there are 16 macros and this does not occur.
+macro 0 are both even. Every context's message then wraps from the last macro
+to macro 0 inside it, between words M - c / 4 - 1 and M - c / 4 and every M
+words after, so a fragment across that boundary needs both of its reads on the even path and takes two cycles for
+them. At 64 contexts there are 16 macros and this does not occur.
 
 The walk of a completed message is requested in the cycle after the last
 word write of that message was presented, once no queue entry and no open
@@ -340,8 +348,8 @@ requirement and the figure that the sustained workload measures for it
 
 A beat keeps its credit for at least six cycles, until its last record's
 decision reaches the payload delay, so six credits sustain a beat a cycle and
-the seventh absorbs jitter. The write side is slower than the input in two
-cases, each within the allowance:
+the seventh absorbs jitter. The write side is slower than the input in
+these cases, each within the allowance at 64 contexts:
 
 - a beat with a tail and k new records takes 1 + k segment cycles against
   max(1, k) on the input side;
@@ -350,6 +358,16 @@ cases, each within the allowance:
   that the write queue of nine entries allows when both reads of a cycle
   need one path (section Write side), against 1.84 cycles for the shortest
   such record.
+- fills that each need a merge read and a write of one buffer macro. A
+  26-byte record fills a 1-byte gap inside one word, so k such records of a
+  packet whose words lie in one macro need 2k cycles of that macro against
+  an allowance of ceil(26k / 32) + k. The two are equal up to k = 5, and the
+  allowance is short from k = 6. At 64 contexts a context holds four words in
+  each macro, so k is at most 4, and packets of four such fills, repeated
+  over the contexts whose words lie in the same macro, run exactly at the
+  allowance. A 27-byte record that fills a 2-byte gap across a word boundary
+  needs a read and a write on each of two neighbouring macros, 2k cycles
+  against ceil(27k / 32) + k, again equal at k = 4.
 - segment intake stops while eight walk requests wait (section Write side).
   Single-beat packets whose record completes its message with a merge read of
   the last word hold a request for nine cycles each, so they are taken at five
