@@ -586,9 +586,28 @@ four facing pairs. A pair is macros m and m + 2, which have the same parity
 and so share one write lane. Their pins face a shared vertical channel. The
 north row is R180 and MX and the south row MY and R0, so each macro's clock,
 address and control pins sit at the band end of its channel. A row takes
-8 x 33.25 + 4 x 20 = 346 um, which leaves a middle gap of 26.2 um in the
-current core. The gap holds the north pins and the clock entry, and its rows
-are wider than the 14 um that a tap needs. The band between the rows, 111 um
+8 x 33.25 + 4 x 20 = 346 um of the 376.704 um core, which would leave a
+middle gap of 30.704 um with neighbouring pairs abutted.
+
+Neighbouring pairs stand back to back, with a gap of 0.144 um between macros
+2 and 1 and between 6 and 5 in the north row, and between 10 and 9 and
+between 14 and 13 in the south row. The macros' obstructions cover their
+outlines on M1 to M4, and the technology LEF counts an obstruction at its
+drawn width, so on M4 two facing macros are wide shapes that must be at least
+0.072 um apart. Abutted, they break that rule, as the context-state macros
+did. The gap is rounded up to 0.144 um, which is four M3 and three M5
+tracks, so the moved macros keep their pins in the same place against the
+vertical tracks. Taps cut the rows 2 um either side of a macro and a row
+piece under 14 um is refused, so a gap between back-to-back macros must be
+4 um or less, and it then holds no row.
+
+The middle gap is what remains, 30.704 - 2 x 0.144 = 30.416 um, from 175.304
+to 205.720 um. It holds the north pins at least 2 um inside its edges (177.304
+to 203.720 um) and the clock pins within 2 um of its middle, and its rows
+(26.352 um) are wider than the 14 um that a tap needs. The floorplan script
+measures the middle gap and these pin spans on the placed macros, after they
+have snapped to the pin tracks, and ``make check-floorplan`` holds the placed
+design to the same bounds. The band between the rows, 111 um
 tall, holds the logic in data-flow order from west to east: header unit,
 range-list macro, range-merge unit, the two context-state macros, payload
 delay, then the bank's two read registers with the write unit south of them
