@@ -356,7 +356,7 @@ def main():
                 if high - low < needed - 1e-6:
                     faults.append(f"{pair}: gap {high - low:.3f} um, under the {needed:.3f} um that their obstructions need")
                 if high - low > widest + 1e-6:
-                    faults.append(f"{pair}: gap {high - low:.3f} um, over the {widest:.3f} um that holds no row")
+                    faults.append(f"{pair}: gap {high - low:.3f} um, over the {widest:.3f} um that the row halos cover")
                 bottom = min(boxes[west][1], boxes[east][1])
                 top = max(boxes[west][3], boxes[east][3])
                 for name, x, y, count, step in rows:
