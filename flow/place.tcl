@@ -59,6 +59,31 @@ for {set channel 0} {$channel < $::env(BUFFER_MACROS) / 2} {incr channel} {
   }
 }
 
+# Keep the range-merge unit in its low-density region
+# The region is the floorplan's partial blockage between the range-list and state macros,
+# which leaves room there for the ECO's cells. Left free, the placer spread three quarters
+# of the unit west of the range-list macro, away from that room.
+set merge_blockages [[ord::get_db_block] getBlockages]
+if {[llength $merge_blockages] != 1} {
+  error "place: [llength $merge_blockages] blockages from the floorplan, expected the range-merge region"
+}
+set merge_box [[lindex $merge_blockages 0] getBBox]
+set region [odb::dbRegion_create $block merge_region]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$merge_box xMin] [$merge_box yMin] [$merge_box xMax] [$merge_box yMax]
+set group [odb::dbGroup_create $region merge_region]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match "$::env(MERGE_UNIT).*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts [format "region merge_region: %d cells" $members]
+if {$members == 0} {
+  error "place: no cells of $::env(MERGE_UNIT)"
+}
+
 # Thin out the band's edges between the two inner channels of each row, mouths included
 # Both write lanes and the inner channels' outputs run along these edges on M4 and M6,
 # between the write unit near the band's middle and the channel mouths to either side.
