@@ -36,9 +36,8 @@ set ::env(MERGE_MARGIN) 10.8
 set ::env(STATE_MACRO_GAP) 0.27
 set ::env(MERGE_DENSITY) 40
 set ::env(MERGE_UNIT) u_range_merge
-# Units west to east along the band; the write unit and the walker stand side by side,
-# south and north of the bank's two read registers that feed them both
-set ::env(UNIT_ORDER) {u_header u_range_merge u_write+u_walker u_sni_queue}
+# Units west to east along the band
+set ::env(UNIT_ORDER) {u_header u_range_merge u_write u_walker u_sni_queue}
 set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
 set ::env(TAPCELL_DISTANCE) 25
 set ::env(IO_PLACER_H) {M4 M6}

@@ -71,12 +71,12 @@ check-floorplan: $(BUILD)/place.def $(BUILD)/floorplan.def
 	  --placed $(BUILD)/turned_macro.def > $(BUILD)/turned_macro.log
 	grep -q 'orientation R180, expected MX' $(BUILD)/turned_macro.log
 	@echo "check-floorplan: the turned macro was refused as it must be"
-	@echo "check-floorplan: a plan with the walker south of the write unit must fail"
+	@echo "check-floorplan: a plan with the walker west of the write unit must fail"
 	sed -f tests/cases/swapped_units.sed flow/settings.tcl > $(BUILD)/swapped_units.tcl
 	! cmp -s flow/settings.tcl $(BUILD)/swapped_units.tcl
 	! python3 flow/check_floorplan.py --settings $(BUILD)/swapped_units.tcl --floorplan $(BUILD)/floorplan.def \
 	  --placed $(BUILD)/place.def > $(BUILD)/swapped_units.log
-	grep -q 'u_walker (mean y .*) is not south of u_write' $(BUILD)/swapped_units.log
+	grep -q 'u_walker (mean x .*) is not west of u_write' $(BUILD)/swapped_units.log
 	@echo "check-floorplan: the swapped plan was refused as it must be"
 	@echo "check-floorplan: a layout with buffer macros 2 and 1 abutted must fail"
 	sed -f tests/cases/abutted_pair.sed $(BUILD)/place.def > $(BUILD)/abutted_pair.def

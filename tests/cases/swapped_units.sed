@@ -1,2 +1,2 @@
-# List the walker south of the write unit, against the plan
-s/u_write+u_walker/u_walker+u_write/
+# List the walker west of the write unit, against the plan
+s/u_write u_walker/u_walker u_write/
