@@ -550,6 +550,26 @@ written.
 The counters are 32 bits wide and count in the core domain. A counter at its
 top value, 0xFFFFFFFF, wraps to 0 at its next event. None of them saturates.
 
+A walk reads NAME_LIMIT once, when it reaches the name length of the
+server_name entry, and that one value sets both the status of the packet and
+the number of name bytes that it carries. A change of NAME_LIMIT during a walk
+therefore gives either the packet of the old value or the packet of the new
+one, never a mix of the two. The walk runs in the core domain, so a control
+reset does not stop it. If the reset returns NAME_LIMIT to 255 before the walk
+reaches the name, the packet follows 255, and otherwise it follows the value
+that the walk read.
+
+You cannot see at the ports when the walk reaches the name. The walk uses the
+value in force in one core cycle, which comes after the cycle in which the
+completing record's last byte is accepted and at least ceil(L / 8) + 4 cycles
+before ``sni_tvalid`` rises with the packet's first beat, where L is the
+number of name bytes in the packet. A NAME_LIMIT write is in force from the
+core cycle that starts at the ``ctl_clk`` edge at which ``csr_bvalid`` rises.
+A control reset puts 255 in force from the core cycle that starts at the
+third ``ctl_clk`` edge after ``ctl_rst_n`` falls, or the fourth when the fall
+comes too close to an edge for the first synchronizer flop to take it. In
+scan mode it is the first edge.
+
 Where requests meet
 -------------------
 
@@ -566,9 +586,12 @@ Where requests meet
      - the clear wins, and the counter is 0 after that cycle. The clear takes
        effect in the core cycle that starts at the ``ctl_clk`` edge at which
        the CLEAR write is taken, the edge at which ``csr_bvalid`` rises.
-   * - a limit write while records are in flight
+   * - a MSG_LIMIT write while records are in flight
      - the new limit applies to every header checked from one core cycle
        on; each header sees either the old or the new value, never a mix
+   * - a NAME_LIMIT write or a control reset during a walk
+     - the packet follows the old or the new value, never a mix, as given
+       under Registers
    * - a fragment or open for a busy context
      - BUSY, nothing changes
    * - a record sent for a busy context before its release pulse, whose
