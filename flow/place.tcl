@@ -59,18 +59,23 @@ for {set channel 0} {$channel < $::env(BUFFER_MACROS) / 2} {incr channel} {
   }
 }
 
-# Keep the range-merge unit in its low-density region
-# The region is the floorplan's partial blockage between the range-list and state macros,
-# which leaves room there for the ECO's cells. Left free, the placer spread three quarters
-# of the unit west of the range-list macro, away from that room.
+# Keep the range-merge unit in the middle of its low-density region
+# Left free, the placer spread three quarters of the unit west of the range-list macro, away
+# from the room that the region leaves for the ECO's cells. The fence keeps other cells out,
+# so it spans only a band of the region around the context-state macros, and the rest of the
+# region stays open to other cells at its capped density. Fenced over the whole region, the
+# displaced cells crowded the band's north edge and global routing overflowed there.
 set merge_blockages [[ord::get_db_block] getBlockages]
 if {[llength $merge_blockages] != 1} {
   error "place: [llength $merge_blockages] blockages from the floorplan, expected the range-merge region"
 }
 set merge_box [[lindex $merge_blockages 0] getBBox]
+set merge_middle [expr {([$merge_box yMin] + [$merge_box yMax]) / 2}]
+set merge_half [expr {round($::env(MERGE_FENCE_HEIGHT) * $dbu / 2)}]
 set region [odb::dbRegion_create $block merge_region]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [$merge_box xMin] [$merge_box yMin] [$merge_box xMax] [$merge_box yMax]
+odb::dbBox_create $region [$merge_box xMin] [expr {$merge_middle - $merge_half}] [$merge_box xMax] \
+  [expr {$merge_middle + $merge_half}]
 set group [odb::dbGroup_create $region merge_region]
 set members 0
 foreach inst [$block getInsts] {
