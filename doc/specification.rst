@@ -607,14 +607,15 @@ to 203.720 um) and the clock pins within 2 um of its middle, and its rows
 (26.352 um) are wider than the 14 um that a tap needs. The floorplan script
 measures the middle gap and these pin spans on the placed macros, after they
 have snapped to the pin tracks, and ``make check-floorplan`` holds the placed
-design to the same bounds. The band between the rows, 111 um
-tall, holds the logic in data-flow order from west to east: header unit,
-range-list macro, range-merge unit, the two context-state macros, payload
-delay, then the bank's two read registers with the write unit south of them
-and the walker north of them, since the registers feed both, and last the SNI
-queue macro and the output slice. The region around the range-merge unit is kept at
-40% placement density, as room for the ECO's cells, since every cell must
-serve the function and no spare cells are placed. With an odd number of
+design to the same bounds. The band between the rows, 114.312 um tall
+(85.680 to 199.992 um), holds the logic in data-flow order from west to east:
+header unit, range-list macro, range-merge unit, the two context-state
+macros, payload delay, the write unit, the bank's two read registers, the
+walker, and last the SNI queue macro and the output slice. The range-merge
+unit's cells are placed inside a region between the range-list and
+context-state macros that other cells keep out of, and the region's
+placement density is capped at 40%, as room for the ECO's cells, since every
+cell must serve the function and no spare cells are placed. With an odd number of
 buffer macros (52 or 60 contexts) the last macro stands alone with its own
 channel.
 
