@@ -407,6 +407,17 @@ That includes a sustained run of records under 32 bytes whose fragments each
 need two edge-word reads (held bytes on both sides of the fragment, in two
 different words).
 
+Two patterns run exactly at the requirement, with no cycle to spare. Word w
+(bytes 32w to 32w + 31) of context c is held in buffer memory (c / 4 + w) mod
+16, and a byte that fills a gap inside a word costs that memory a read and a
+write. The first pattern is packets of four 26-byte records, each filling a
+1-byte gap, whose four words lie 16 words (512 bytes) apart in one context,
+sent for one context after another whose words fall in the same memory (for
+example contexts 60 to 63 with words 0, 16, 32 and 48, then contexts 56 to 59
+with words 1, 17, 33 and 49). The second is the same with 27-byte records
+that fill 2-byte gaps across a word boundary. The testbench measures both
+(Spicebush-HRE specification, section Throughput).
+
 The figure of the sustained workload is 100 times (beats plus handshake
 records) over the cycles from the first beat offered to the last accepted,
 with the source always valid and ``sni_tready`` high. It must be at least 100.

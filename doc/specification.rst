@@ -377,12 +377,11 @@ these cases, each within the allowance at 64 contexts:
 The testbench measures the allowance on these patterns and on the sustained
 workload (Testbench, section Figures). Every figure is 100 times the beats
 plus the handshake records over the cycles taken, so the requirement is met at
-100 or more. The figures below are from the bench check of sign-off
-(``signoff run --only design,bench``) on the RTL with the two read paths,
-the queue of eight walk requests and the write queue of nine entries, and are
-the same in both revisions and in the simulator of ``make sim``. The figures
-of the frozen RTL (commit 039ca63),
-which had one read path, are in the run record Sign-off of the frozen RTL.
+100 or more. The figures below are from ``make sim`` on the RTL of release
+1.1, with the buffer address map (c / 4 + w) mod M, and are the same in the
+bench check of sign-off and in both revisions. The figures of the frozen RTL
+(commit 039ca63), which had one read path, are in the run record Sign-off of
+the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -399,15 +398,27 @@ which had one read path, are in the run record Sign-off of the frozen RTL.
    * - ``throughput_two_reads_pct``
      - 27-byte records that each fill a gap across a word boundary, so that
        every fragment needs two merge reads
-     - 115.94 (112 beats and 128 records in 207 cycles)
+     - 122.45
    * - ``throughput_two_reads_same_pct``
      - the same records with the gaps 96 bytes apart, so that both reads of
        a cycle need one path
-     - 107.62 (224 beats and 256 records in 446 cycles)
+     - 111.89
    * - ``throughput_two_reads_mixed_pct``
      - the same records with the gaps alternately 96 and 64 bytes apart, so
        that both reads of every other cycle need one path
-     - 111.37 (224 beats and 256 records in 431 cycles)
+     - 113.48
+   * - ``throughput_gaps_pct``
+     - the same records with the gaps 128 bytes apart
+     - 113.74 (224 beats and 256 records in 422 cycles)
+   * - ``throughput_aligned_26_pct``
+     - packets of four 26-byte records whose 1-byte fills all lie in buffer
+       macro M - 1, for each of the 16 contexts with four words there,
+       behind 12 packets that fill the write queue first
+     - 100.00 (64 beats and 64 records in 128 cycles)
+   * - ``throughput_aligned_27_pct``
+     - the same with 27-byte records whose 2-byte fills cross from macro
+       M - 1 into macro 0
+     - 100.00 (64 beats and 64 records in 128 cycles)
    * - ``throughput_complete_pct``
      - packets of plain records that end with a fragment completing its
        message at a beat start
@@ -420,20 +431,27 @@ which had one read path, are in the run record Sign-off of the frozen RTL.
        message with byte 50, whose word needs a merge read
      - 102.44 (63 beats and 63 records in 123 cycles)
 
-The locked goals hold ``throughput_pct``, ``throughput_short_pct``,
-``throughput_two_reads_pct``, ``throughput_complete_pct`` and
-``throughput_whole_pct`` at 100 or more, and the testbench fails a run in
-which any figure of the table is below 100. The last window is held near 100
-by the state port, since every packet's first record reads the state while
-the records before it write theirs (three packets, then three cycles held).
-With four walk requests it gave 97.67 (129 cycles).
+``throughput_aligned_pct`` is the lower of the two aligned figures. The
+locked goals hold ``throughput_pct``, ``throughput_short_pct``,
+``throughput_two_reads_pct``, ``throughput_complete_pct``,
+``throughput_whole_pct``, ``throughput_complete_merge_pct``,
+``throughput_gaps_pct`` and ``throughput_aligned_pct`` at 100 or more, and
+the testbench fails a run in which any figure of the table is below 100. The
+merge-completing window is held near 100 by the state port, since every
+packet's first record reads the state while the records before it write
+theirs (three packets, then three cycles held). With four walk requests it
+gave 97.67 (129 cycles).
 
-One pattern misses the requirement. Records of 27 to 31 bytes that fill
-2-byte gaps 128 bytes apart put both edge words of every fill into the same
-two buffer macros, and each of those single-port macros then needs a read and
-a write for every fill, 2.0 cycles against an allowance of 1.84. ``make sim
-TEST=gaps`` measures 96.39 over 32 packets of eight such records. No write
-queue size or push order mends it, and it stays open (Design review, R20).
+The aligned windows run exactly at the allowance, as the bound above says,
+with the macro busy in every cycle of the window, so they have no margin. At
+48 contexts (12 macros) every map puts six of a context's words in one macro,
+and six 1-byte fills there need 12 cycles of that macro against 11 allowed.
+``make sim-contexts CONTEXTS=48`` measures 93.62 in the 26-byte aligned
+window and 99.46 in the 27-byte one, and its short run fails. This is a
+known limit of the 48-context setting (Design review, Q1), and the design
+stays at 64 contexts. At 52 to 60 contexts both aligned windows give 100.00,
+and at 52 and 60 the 27-byte window crosses the wrap from the last macro to
+macro 0, with both reads on the even path.
 
 Name latency
 ~~~~~~~~~~~~
