@@ -59,23 +59,25 @@ for {set channel 0} {$channel < $::env(BUFFER_MACROS) / 2} {incr channel} {
   }
 }
 
-# Keep the range-merge unit in the middle of its low-density region
+# Keep the range-merge unit in the north of its low-density region
 # Left free, the placer spread three quarters of the unit west of the range-list macro, away
 # from the room that the region leaves for the ECO's cells. The fence keeps other cells out,
-# so it spans only a band of the region around the context-state macros, and the rest of the
-# region stays open to other cells at its capped density. Fenced over the whole region, the
-# displaced cells crowded the band's north edge and global routing overflowed there.
+# so it spans the region from its top down to a given depth, and the rest of the region stays
+# open to other cells at its capped density. Fenced over the whole region, the cells that it
+# kept out crowded the band's north edge and global routing overflowed there. The unit's
+# registers gather north of the context-state macros, whose pins face west, so the fence
+# reaches the region's top: with its top 15 um lower, the ECO's cells beside those
+# registers overflowed global routing at the fence's edge.
 set merge_blockages [[ord::get_db_block] getBlockages]
 if {[llength $merge_blockages] != 1} {
   error "place: [llength $merge_blockages] blockages from the floorplan, expected the range-merge region"
 }
 set merge_box [[lindex $merge_blockages 0] getBBox]
-set merge_middle [expr {([$merge_box yMin] + [$merge_box yMax]) / 2}]
-set merge_half [expr {round($::env(MERGE_FENCE_HEIGHT) * $dbu / 2)}]
+set merge_depth [expr {round($::env(MERGE_FENCE_HEIGHT) * $dbu)}]
 set region [odb::dbRegion_create $block merge_region]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [$merge_box xMin] [expr {$merge_middle - $merge_half}] [$merge_box xMax] \
-  [expr {$merge_middle + $merge_half}]
+odb::dbBox_create $region [$merge_box xMin] [expr {[$merge_box yMax] - $merge_depth}] [$merge_box xMax] \
+  [$merge_box yMax]
 set group [odb::dbGroup_create $region merge_region]
 set members 0
 foreach inst [$block getInsts] {

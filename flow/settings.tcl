@@ -36,8 +36,8 @@ set ::env(MERGE_MARGIN) 10.8
 set ::env(STATE_MACRO_GAP) 0.27
 set ::env(MERGE_DENSITY) 40
 set ::env(MERGE_UNIT) u_range_merge
-# Fence of the range-merge unit inside its region, about 18% dense with the unit alone
-set ::env(MERGE_FENCE_HEIGHT) 38.0
+# Fence of the range-merge unit from the top of its region, about 13% dense with the unit alone
+set ::env(MERGE_FENCE_HEIGHT) 53.2
 # Units west to east along the band
 set ::env(UNIT_ORDER) {u_header u_range_merge u_write u_walker u_sni_queue}
 set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
