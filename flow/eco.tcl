@@ -103,6 +103,35 @@ proc reduce {function name nets {left 1}} {
   return $nets
 }
 
+# OR nets in alternating NOR and NAND stages of two or three inputs, faster than OR4 cells,
+# until no more than a few are left; give them and whether they are inverted
+proc reduce_fast {name nets {left 1}} {
+  set inverted 0
+  set level 0
+  while {[llength $nets] > $left} {
+    set function [expr {$inverted ? "NAND" : "NOR"}]
+    set groups [expr {([llength $nets] + 2) / 3}]
+    set pairs [expr {3 * $groups - [llength $nets]}]
+    set next {}
+    set first 0
+    for {set group 0} {$group < $groups} {incr group} {
+      set size [expr {$group < $pairs ? 2 : 3}]
+      set inputs {}
+      foreach pin {A B C} net [lrange $nets $first [expr {$first + $size - 1}]] {
+        if {$net ne ""} {
+          lappend inputs $pin $net
+        }
+      }
+      lappend next [add_cell ${function}${size}x1 ${name}_${level}_$group $inputs]
+      incr first $size
+    }
+    set nets $next
+    set inverted [expr {!$inverted}]
+    incr level
+  }
+  return [list $nets $inverted]
+}
+
 # Take the fillers out, so that the added cells find room
 remove_fillers
 global_route -start_incremental
@@ -114,7 +143,6 @@ for {set bit 0} {$bit < 32} {incr bit} {
   set state [expr {$bit < 16 ? "source_sequence\[$bit\]" : "source_epoch\[[expr {$bit - 16}]\]"}]
   lappend key_bits [compare_bits key_differs_$bit "m1_key\[$bit\]" $state differ buffered]
 }
-set key_groups [reduce or key_differs $key_bits 2]
 
 # Same message length as recorded. This term arrives last, so its final stage is one NOR.
 set differ_bits {}
@@ -162,9 +190,13 @@ if {!$class_low_inverted || !$class_high_inverted} {
   error "eco: expected complement outputs on the class register"
 }
 set class_high_true [add_cell INVx1 class_high [list A $class_high]]
-set kept [add_cell OR4x2 kept [list A [lindex $key_groups 0] B [lindex $key_groups 1] \
-  C $not_assembling D $class_high_true]]
-set class_now [add_cell OA21x2 class_now [list A1 $kept A2 $same_length B $class_low]]
+# The phase term arrives last, so it joins the key's four partial terms in the final two stages
+lassign [reduce_fast key_differs $key_bits 4] key_groups key_inverted
+lassign [reduce_fast kept [concat $key_groups [list $not_assembling $class_high_true]]] kept kept_inverted
+if {$key_inverted || $kept_inverted} {
+  error "eco: the key terms reduce to the wrong sense"
+}
+set kept [lindex $kept 0]
 
 # Move the verdict logic to the new class bit. The register's scan successor and the
 # logic of its own next state, hold buffers included, stay on the register's output.
@@ -223,6 +255,7 @@ proc passes_on {inst} {
 
 set moved 0
 set bypassed {}
+set class_now ""
 set class_now_true ""
 set pending [list [list $class_low 0]]
 while {[llength $pending]} {
@@ -234,6 +267,14 @@ while {[llength $pending]} {
     if {![$iterm isInputSignal] || $inst eq $class_low_register || $pin eq "SI" || [lsearch -exact $added $inst] >= 0} {
       continue
     }
+    if {[dict exists $own_cone $inst] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      # Keep a repair cell that the register's own next state shares, and follow it to its
+      # other loads, which take the new class bit
+      set flips [regexp {^INV} [[$inst getMaster] getName]]
+      lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ $flips}]]
+      puts "eco: [$inst getName] kept for the register's own next state, its other loads followed"
+      continue
+    }
     if {[dict exists $own_cone $inst]} {
       own_cell_alone $inst
       continue
@@ -243,6 +284,9 @@ while {[llength $pending]} {
       lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ $flips}]]
       lappend bypassed $inst
       continue
+    }
+    if {$class_now eq ""} {
+      set class_now [add_cell OA21x2 class_now [list A1 $kept A2 $same_length B $class_low]]
     }
     set source $class_now
     if {$inverted} {
@@ -298,6 +342,15 @@ foreach inst $added {
   $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
   $inst setPlacementStatus PLACED
 }
+# Let the added cells into the range-merge unit's fence, which keeps its room for them
+set merge_group [$block findGroup merge_region]
+if {$merge_group eq "NULL"} {
+  error "eco: the base layout has no range-merge fence"
+}
+foreach inst $added {
+  $merge_group addInst $inst
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {

@@ -12,8 +12,6 @@ gds = "build/hre_eco/final.gds"
 [frozen]
 start = "build/hre/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_070156_"]
-reason = "the inverter that passed the class bit on to the M2 rules in the base layout is removed, and the new class bit drives its loads directly, so that its delay leaves the ECO's path"
 
 [[goal]]
 figure = "eco_cells"
