@@ -10,8 +10,9 @@ R16 is a throughput miss that the testbench's short run found after RTL
 freeze, and that was fixed in the RTL. R17 to R19 come from the same kind of
 review of the architecture after the second read path and the walk request
 queue. R17 and R18 were confirmed by directed tests and fixed in the RTL. R19
-and R20, the second found while answering R17, stay open and are listed in
-``signoff/pending``.
+stays open and is listed in ``signoff/pending``. R20, found while answering
+R17, was fixed in release 1.1 by a new buffer address map, whose own review
+gave Q1 to Q4.
 The last column names the testbench runs (``+test=NAME``), the protocol model
 checks (``make model`` and the fault that ``make model-faults`` must find) and
 the run records that cover each row.
@@ -311,12 +312,84 @@ revisions, with zero global-routing overflow. ``make sim-contexts`` runs at
        of every fill in the same two single-port buffer macros, which then
        need a read and a write each per fill: 2.0 cycles against 1.84.
      - serious
-     - Open. No queue size or push order mends it (94.86 with eight entries,
-       96.39 with nine, 98.16 with ten), since the macros' one port each is
-       the limit. It needs another map of words to macros.
+     - Fixed in release 1.1 by the buffer address map (c / 4 + w) mod M at
+       {c mod 4, w}, which spreads the fills over four macro pairs. No queue
+       size or push order had mended it under the map of release 1.0 (94.86
+       with eight entries, 96.39 with nine, 98.16 with ten).
      -
-       - ``make sim TEST=gaps``, outside the sign-off runs, which fails with
-         96.39 and stays as the open item ``throughput_gaps_128``
+       - ``+test=short``, ``FIGURE throughput_gaps_pct`` 113.74, locked as
+         the goal ``bench_throughput_gaps_pct``; ``make sim TEST=gaps`` runs
+         the same window alone
+
+Review of the release 1.1 change
+--------------------------------
+
+The change to the buffer address map and the spacing of back-to-back buffer
+macros was reviewed in the same way, by working cases through the plan, the
+specification and the RTL of release 1.0, before any of it was built. Q1 to
+Q4 are its findings, all minor. At 64 contexts every case held, but the
+busiest macro's case sits exactly at the allowance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - At 48 contexts (12 macros) every map puts six of a context's 64 words
+       in one macro. Six 26-byte records, each filling a 1-byte gap in one of
+       those words, need 12 cycles of that macro against an allowance of 11,
+       so the pattern repeated over the contexts aligned to that macro runs
+       at 11 / 12 = 91.7% of the allowance while it lasts. At 13 to 16 macros
+       a context has at most five words in a macro and the bound holds.
+     - minor
+     - The specification gives the bound for 26- and 27-byte records and
+       the map's claim for 64 contexts. 48 contexts is a known limit of
+       that setting, and the design stays at 64.
+     -
+       - ``+test=short``, the aligned windows at 64 contexts,
+         ``FIGURE throughput_aligned_pct`` 100.00 (128 cycles for 64 beats and 64 records, the macro busy in every cycle), locked as the goal
+         ``bench_throughput_aligned_pct``
+       - ``make sim-contexts CONTEXTS=48 CONTEXTS_TEST=short``, where the
+         26-byte aligned window gives 93.62 and the 27-byte one 99.46, and the run fails; listed as
+         the open item ``throughput_aligned_48``
+   * - Q2
+     - The specification's middle gap of a macro row was 26.2 um, but 376.704
+       - 8 x 33.25 - 4 x 20 = 30.704 um.
+     - minor
+     - Corrected in the specification, section Macros and channels, and the
+       spacing budget derived from 30.704 um.
+     - ``make check-floorplan``, which measures the middle gap on the placed
+       macros (30.416 um with the pair gaps)
+   * - Q3
+     - Taps cut rows 2 um either side of a macro and a row piece under 14 um
+       is refused, so a gap between back-to-back macros must be 4 um or less.
+       The floorplan derived the middle gap and the north pin span from twice
+       the pair width, not from the placed macro edges, so a gap would have
+       left the pin span over a macro.
+     - minor
+     - Each back-to-back pair is 0.144 um apart, twice the 0.072 um of M4
+       spacing that the macros' obstructions need. The middle gap and the
+       pin spans are measured on the placed macros after they snap to the
+       track grid.
+     -
+       - ``make check-floorplan``, with a layout of macros 2 and 1 abutted
+         and one with a pair moved 13 um into the middle gap, both refused
+       - the router's DRT-9957 warning, absent from the final stage's log in
+         the layout of run 014
+   * - Q4
+     - A variant map, macro (c / 4 + 4 (c mod 4) + w) mod M, gives contexts
+       4g and 4g + 3 the same macro sequence at 12 macros, since 4 x 3 = 0
+       mod 12.
+     - minor
+     - The plain map (c / 4 + w) mod M is used, so the case does not arise.
+     - no test, since the variant map is not used; the plain map's
+       one-to-one property is derived in the specification, section
+       Memories
 
 Cases of the post-freeze review that held
 -----------------------------------------
@@ -355,8 +428,9 @@ assertion was seen to fire on a copy of the RTL with the hazard put in.
        macros.
    * - A control-domain reset during a walk.
      - ``+test=resets``, a control reset in mid-traffic while a walk copies a
-       name. NAME_LIMIT is at its reset value across that reset, so a walk
-       that read the limit twice would not be seen.
+       name, and control resets and NAME_LIMIT writes at every cycle around
+       the walks of names longer than the limit (12 and 200 before the
+       change), which failed on two walker copies that read the limit again.
    * - 12 macros and the walker queue's wrap at 47 at 48 contexts.
      - ``make sim-contexts CONTEXTS=48``, all twelve runs.
    * - Verdict latency is not affected by the write side.
