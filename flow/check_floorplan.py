@@ -462,7 +462,7 @@ def main():
     # halos, clocks near the gap's middle, on allowed layers
     band = (max(boxes[n][3] for n in buffers[8:]), min(boxes[n][1] for n in buffers[:8])) if len(buffers) == 16 else (core[1], core[3])
     gap = middles.get("north", (core[0], core[2]))
-    span = (gap[0] + halo_x, gap[1] - halo_x)
+    span = gap
     clock_half = float(settings["CLOCK_PIN_SPAN"]) / 2
     clock_span = ((gap[0] + gap[1]) / 2 - clock_half, (gap[0] + gap[1]) / 2 + clock_half)
     outside = []
@@ -497,8 +497,26 @@ def main():
                 faults.append(f"{name} on {layer}")
     if outside:
         faults.insert(0, f"{len(outside)} north pins outside the north span {span[0]:.3f} to {span[1]:.3f}, first {outside[0]}")
+
+    # Pins where the pin table puts them, which release 1.0 set
+    moved = []
+    with open(settings["PIN_TABLE"]) as table:
+        rows = [line.strip().split(",") for line in table if line.strip() and not line.startswith(("#", "pin,"))]
+    for name, direction, side, layer, position in rows:
+        pin = placed["pins"].get(name)
+        if pin is None or pin["place"] is None:
+            faults.append(f"{name} of the pin table is not placed")
+            continue
+        x, y = pin["place"]
+        along = x - die[0] if side in ("north", "south") else y - die[1]
+        if abs(along - float(position)) > 0.0005 or layer not in pin["layers"]:
+            moved.append(f"{name} at {along:.3f} on {'/'.join(pin['layers'])}, table {position} on {layer}")
+    if moved:
+        faults.insert(0, f"{len(moved)} pins off the pin table {settings['PIN_TABLE']}, first {moved[0]}")
+    if len(rows) != sum(counts.values()):
+        faults.append(f"{len(rows)} pins in the pin table, {sum(counts.values())} placed")
     check.judge("pins", faults, ", ".join(f"{side} {count}" for side, count in sorted(counts.items()))
-                + f", north within {span[0]:.3f} to {span[1]:.3f}, clocks within {clock_span[0]:.3f} to {clock_span[1]:.3f}, layers {layers[0]} to {layers[-1]}")
+                + f", at the pin table's places, north within {span[0]:.3f} to {span[1]:.3f}, clocks within {clock_span[0]:.3f} to {clock_span[1]:.3f}, layers {layers[0]} to {layers[-1]}")
 
     # Routing layers of the flow
     faults = []

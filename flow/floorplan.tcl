@@ -215,42 +215,45 @@ create_blockage -region [list [expr {$merge_llx - $margin}] [expr {$range_y - $m
   [expr {$merge_urx + $margin}] [expr {$range_y + double([$range_master getHeight]) / $dbu + $margin}]] \
   -max_density $::env(MERGE_DENSITY)
 
-# Collect ports by prefix, buses in bit order
-proc ports_of {pattern} {
-  set found {}
-  foreach port [get_ports $pattern] {
-    set name [get_property $port name]
-    if {![regexp {\[(\d+)\]$} $name -> bit]} {
-      set bit 0
-    }
-    lappend found [list $bit $name]
-  }
-  set ordered {}
-  foreach pair [lsort -integer -index 0 $found] {
-    lappend ordered [lindex $pair 1]
-  }
-  return $ordered
-}
-
-# Place the pins: stream and verdicts west, names east, the rest north in the gap
-set west_span "[format %.2f $band_lly]-[format %.2f $band_ury]"
-set north_span "[format %.3f [expr {$gap_llx + $halo_x}]]-[format %.3f [expr {$gap_urx - $halo_x}]]"
+# Place the pins where release 1.0 put them, since the chip is wired to them
+# Each row of the table gives a pin's side, layer and centre along that side.
+set die [$block getDieArea]
+set die_top [expr {double([$die yMax]) / $dbu}]
+set die_right [expr {double([$die xMax]) / $dbu}]
 set clock_middle [expr {($gap_llx + $gap_urx) / 2}]
-set clock_span "[format %.3f [expr {$clock_middle - $::env(CLOCK_PIN_SPAN) / 2}]]-[format %.3f [expr {$clock_middle + $::env(CLOCK_PIN_SPAN) / 2}]]"
-set_io_pin_constraint -pin_names [concat [ports_of rec_*] [ports_of vrd_*]] -region left:$west_span
-set_io_pin_constraint -pin_names [ports_of sni_*] -region right:$west_span
-set_io_pin_constraint -pin_names {core_clk ctl_clk} -region top:$clock_span
-set_io_pin_constraint -pin_names [concat [ports_of csr_*] [ports_of scan_*] core_rst_n ctl_rst_n] -region top:$north_span
+set clock_half [expr {$::env(CLOCK_PIN_SPAN) / 2}]
+set table [open $::env(PIN_TABLE)]
+set placed 0
+set faults {}
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} continue
+  lassign [split $line ,] name direction side layer position
+  lassign [dict get $::env(PIN_SIZES) $layer] width height
+  switch $side {
+    north { set location [list $position [expr {$die_top - $height / 2}]] }
+    west { set location [list [expr {$width / 2}] $position] }
+    east { set location [list [expr {$die_right - $width / 2}] $position] }
+    default { error "floorplan: pin $name on the $side side" }
+  }
+  place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height] -force_to_die_boundary
+  incr placed
 
-# Keep each bus in bit order, in groups of 32 pins that the pin placer can seat
-foreach bus {rec_tdata rec_tkeep rec_tid vrd_tid vrd_code vrd_rel_tid sni_tdata sni_tkeep sni_tid sni_tuser
-  csr_wdata csr_rdata csr_awaddr csr_araddr scan_in scan_out} {
-  set bits [ports_of ${bus}*]
-  for {set first 0} {$first < [llength $bits]} {incr first 32} {
-    set_io_pin_constraint -pin_names [lrange $bits $first [expr {$first + 31}]] -group -order
+  # Check that the table still fits the placed macros
+  if {$side eq "north" && ($position < $gap_llx || $position > $gap_urx)} {
+    lappend faults "$name at x $position, outside the middle gap"
+  }
+  if {$name in {core_clk ctl_clk} && abs($position - $clock_middle) > $clock_half} {
+    lappend faults "$name at x $position, more than $clock_half um from the middle gap's middle"
   }
 }
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+close $table
+if {$placed != [llength [get_ports *]]} {
+  error "floorplan: $placed pins in $::env(PIN_TABLE) for [llength [get_ports *]] ports"
+}
+if {[llength $faults]} {
+  error "floorplan: [join $faults {; }]"
+}
+puts [format "floorplan: %d pins from %s, middle gap %.3f to %.3f" $placed $::env(PIN_TABLE) $gap_llx $gap_urx]
 
 check_constraints
 

@@ -42,8 +42,9 @@ set ::env(MERGE_FENCE_HEIGHT) 53.2
 set ::env(UNIT_ORDER) {u_header u_range_merge u_write u_walker u_sni_queue}
 set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
 set ::env(TAPCELL_DISTANCE) 25
-set ::env(IO_PLACER_H) {M4 M6}
-set ::env(IO_PLACER_V) {M5 M7}
+set ::env(PIN_TABLE) flow/pins.csv
+# Pin shapes by layer, width and height in um, as the pin placer drew them for release 1.0
+set ::env(PIN_SIZES) {M4 {0.084 0.024} M6 {0.069 0.032} M5 {0.024 0.084} M7 {0.032 0.069}}
 set ::env(CLOCK_PIN_SPAN) 4.0
 
 # Power grid

@@ -16,7 +16,7 @@ OPENROAD ?= openroad
 # Floorplan: outline, macros, taps, pins
 floorplan: $(BUILD)/floorplan.odb
 $(STAMPS)/floorplan.hash: private HASH_EXTRA = $(PNR_VERSION)
-$(STAMPS)/floorplan.hash: $(NETLIST) $(SDC_FILES) flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
+$(STAMPS)/floorplan.hash: $(NETLIST) $(SDC_FILES) flow/floorplan.tcl flow/pins.csv $(LAYOUT_COMMON) FORCE
 	$(update_hash)
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(STAMPS)/floorplan.hash
 	$(call need_tool,$(PNR_VERSION),the router)
@@ -60,8 +60,8 @@ $(BUILD)/pictures/layout.png $(BUILD)/pictures/congestion.png &: $(BUILD)/place.
 	  $(OPENROAD) -no_init -exit flow/picture.tcl
 
 # Floorplan and scan targets, then the same check on layouts that it must refuse: one
-# macro turned, the units' order swapped, a back-to-back pair abutted, and a pair moved
-# toward the middle gap with a row behind it
+# macro turned, the units' order swapped, a back-to-back pair abutted, a pin moved, and a
+# pair moved toward the middle gap with a row behind it
 check-floorplan: $(BUILD)/place.def $(BUILD)/floorplan.def
 	python3 flow/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def
 	@echo "check-floorplan: a layout with one buffer macro turned must fail"
@@ -85,6 +85,13 @@ check-floorplan: $(BUILD)/place.def $(BUILD)/floorplan.def
 	  --placed $(BUILD)/abutted_pair.def > $(BUILD)/abutted_pair.log
 	grep -q 'buffer macros 2 and 1: gap 0.000 um, under the' $(BUILD)/abutted_pair.log
 	@echo "check-floorplan: the abutted pair was refused as it must be"
+	@echo "check-floorplan: a layout with one pin off the pin table must fail"
+	sed -f tests/cases/moved_pin.sed $(BUILD)/place.def > $(BUILD)/moved_pin.def
+	! cmp -s $(BUILD)/place.def $(BUILD)/moved_pin.def
+	! python3 flow/check_floorplan.py --floorplan $(BUILD)/floorplan.def \
+	  --placed $(BUILD)/moved_pin.def > $(BUILD)/moved_pin.log
+	grep -q '1 pins off the pin table flow/pins.csv, first csr_araddr\[0\] at 187.996' $(BUILD)/moved_pin.log
+	@echo "check-floorplan: the moved pin was refused as it must be"
 	@echo "check-floorplan: a layout with buffer macros 1 and 3 moved 13 um east, a row behind them, must fail"
 	python3 tests/cases/spread_macro_pair.py --def $(BUILD)/place.def --shift 13 --out $(BUILD)/spread_pair.def
 	! python3 flow/check_floorplan.py --floorplan $(BUILD)/floorplan.def \
@@ -92,7 +99,7 @@ check-floorplan: $(BUILD)/place.def $(BUILD)/floorplan.def
 	grep -q 'buffer macros 2 and 1: gap 13.144 um, over the' $(BUILD)/spread_pair.log
 	grep -q 'row ROW_gap in the gap between buffer macros 2 and 1' $(BUILD)/spread_pair.log
 	grep -q 'north middle gap 188.304 to 205.720 um, .* under' $(BUILD)/spread_pair.log
-	grep -q 'north pins outside the north span 190.304 to 203.720' $(BUILD)/spread_pair.log
+	grep -q 'north pins outside the north span 188.304 to 205.720' $(BUILD)/spread_pair.log
 	grep -q 'core_clk at x .*, outside the clock span' $(BUILD)/spread_pair.log
 	@echo "check-floorplan: the spread pair was refused as it must be"
 
