@@ -104,8 +104,10 @@ proc reduce {function name nets {left 1}} {
 }
 
 # OR nets in alternating NOR and NAND stages of two or three inputs, faster than OR4 cells,
-# until no more than a few are left; give them and whether they are inverted
-proc reduce_fast {name nets {left 1}} {
+# until no more than a few are left; give them and whether they are inverted. Stages after
+# the first drive the longer wires between the compare cells, so they are of double strength,
+# as is the first stage where its inputs are such stages.
+proc reduce_fast {name nets {left 1} {strength 1}} {
   set inverted 0
   set level 0
   while {[llength $nets] > $left} {
@@ -122,7 +124,7 @@ proc reduce_fast {name nets {left 1}} {
           lappend inputs $pin $net
         }
       }
-      lappend next [add_cell ${function}${size}x1 ${name}_${level}_$group $inputs]
+      lappend next [add_cell ${function}${size}x[expr {$level ? 2 : $strength}] ${name}_${level}_$group $inputs]
       incr first $size
     }
     set nets $next
@@ -192,7 +194,7 @@ if {!$class_low_inverted || !$class_high_inverted} {
 set class_high_true [add_cell INVx1 class_high [list A $class_high]]
 # The phase term arrives last, so it joins the key's four partial terms in the final two stages
 lassign [reduce_fast key_differs $key_bits 4] key_groups key_inverted
-lassign [reduce_fast kept [concat $key_groups [list $not_assembling $class_high_true]]] kept kept_inverted
+lassign [reduce_fast kept [concat $key_groups [list $not_assembling $class_high_true]] 1 2] kept kept_inverted
 if {$key_inverted || $kept_inverted} {
   error "eco: the key terms reduce to the wrong sense"
 }
