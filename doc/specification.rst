@@ -620,19 +620,22 @@ piece under 14 um is refused, so a gap between back-to-back macros must be
 4 um or less, and it then holds no row.
 
 The middle gap is what remains, 30.704 - 2 x 0.144 = 30.416 um, from 175.304
-to 205.720 um. It holds the north pins at least 2 um inside its edges (177.304
-to 203.720 um) and the clock pins within 2 um of its middle, and its rows
-(26.352 um) are wider than the 14 um that a tap needs. The floorplan script
-measures the middle gap and these pin spans on the placed macros, after they
-have snapped to the pin tracks, and ``make check-floorplan`` holds the placed
-design to the same bounds. The band between the rows, 114.312 um tall
+to 205.720 um. Its rows (26.352 um) are wider than the 14 um that a tap
+needs. The pins stay where release 1.0 placed them, since the chip is wired
+to them, so the north pins (177.168 to 203.820 um) lie 1.864 um or more
+inside the gap, and the clock pins within 2 um of its middle. The floorplan
+script measures the middle gap on the placed macros, after they have snapped
+to the pin tracks, and stops if a north pin leaves it or a clock pin leaves
+the clock span. ``make check-floorplan`` holds the placed design to the same
+bounds. The band between the rows, 114.312 um tall
 (85.680 to 199.992 um), holds the logic in data-flow order from west to east:
 header unit, range-list macro, range-merge unit, the two context-state
 macros, payload delay, the write unit, the bank's two read registers, the
 walker, and last the SNI queue macro and the output slice. The range-merge
-unit's cells are placed inside a region between the range-list and
-context-state macros that other cells keep out of, and the region's
-placement density is capped at 40%, as room for the ECO's cells, since every
+unit's cells are placed inside a fence that other cells keep out of. It
+spans the region between the range-list and context-state macros from the
+region's top down 53.2 um, and the rest of the region is capped at 40%
+placement density. Both leave room for the ECO's cells, since every
 cell must serve the function and no spare cells are placed. With an odd number of
 buffer macros (52 or 60 contexts) the last macro stands alone with its own
 channel.
@@ -735,23 +738,22 @@ Pins
    * - west
      - ``rec_``, ``vrd_``
      - 315
-     - M4 (241), M6 (74)
+     - M4 (216), M6 (99)
      - across the band
    * - east
      - ``sni_``
      - 83
-     - M4 (16), M6 (67)
+     - M4 (15), M6 (68)
      - across the band, facing the output slice
    * - north
      - ``csr_`` (98), clocks, resets, ``scan_`` (18)
      - 120
-     - M5 (75), M7 (45)
-     - the middle gap of the north row, clocks within 4 um of its middle
+     - M5 (62), M7 (58)
+     - the middle gap of the north row, clocks within 2 um of its middle
 
-Buses are placed in bit order, and the pin placer chooses each pin's layer
-from the two of its side. The counts per layer are those of the frozen
-layout of commit 039ca63, on which the run recorded as Sign-off of the frozen
-RTL was made. Signals route on M1 to M7, and M8 and M9 carry only the supply
+Buses are in bit order. Each pin's place and layer are those that the pin
+placer chose for release 1.0 (commit 5591b3d), which ``flow/pins.csv`` keeps,
+and the floorplan places every pin from that table. Signals route on M1 to M7, and M8 and M9 carry only the supply
 mesh.
 
 Timing budgets
