@@ -236,6 +236,19 @@ proc own_cell_alone {inst} {
   }
 }
 
+# Tell whether a cell drives a scan input, which must stay on the register's own value
+proc feeds_scan {inst} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load getInst] ne $inst && [[$load getMTerm] getName] eq "SI"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Follow a repair buffer or inverter that passes the class bit on to other logic alone, so
 # that the new bit takes its loads directly and its delay leaves the path
 proc passes_on {inst} {
@@ -269,12 +282,12 @@ while {[llength $pending]} {
     if {![$iterm isInputSignal] || $inst eq $class_low_register || $pin eq "SI" || [lsearch -exact $added $inst] >= 0} {
       continue
     }
-    if {[dict exists $own_cone $inst] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      # Keep a repair cell that the register's own next state shares, and follow it to its
-      # other loads, which take the new class bit
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ([dict exists $own_cone $inst] || [feeds_scan $inst])} {
+      # Keep a repair cell that the register's own next state or a scan input shares, and
+      # follow it to its other loads, which take the new class bit
       set flips [regexp {^INV} [[$inst getMaster] getName]]
       lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ $flips}]]
-      puts "eco: [$inst getName] kept for the register's own next state, its other loads followed"
+      puts "eco: [$inst getName] kept for the register's own next state or scan, its other loads followed"
       continue
     }
     if {[dict exists $own_cone $inst]} {

@@ -12,8 +12,6 @@ gds = "build/hre_eco/final.gds"
 [frozen]
 start = "build/hre/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["hold26190"]
-reason = "the hold buffer that passed the class bit on to part of the verdict logic alone in the base layout is removed, and the new class bit drives its loads directly, so that its delay leaves the ECO's path"
 
 [[goal]]
 figure = "eco_cells"
