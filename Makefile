@@ -134,8 +134,9 @@ endif
 	$(RUN_SIM) design=$(SIM_DESIGN) dir=$(SIM_DIR) 'simulator=$(SIM)' test=$(TEST) seed=$(SEED)
 
 # The bench on a copy of the RTL with another number of contexts, 48 to 64 in steps of four
-# (outside CI). Every run passes at each count, and below 64 the limits run also sends records
-# with an index out of range. CONTEXTS_TEST picks each run of design.json with that test name,
+# (outside CI). Every run passes at each count but the short run at 48, whose aligned window
+# misses as listed in signoff/pending, and below 64 the limits run also sends records with an
+# index out of range. CONTEXTS_TEST picks each run of design.json with that test name,
 # or all twelve when it is empty, and SEED sets only the simulator's own seed.
 CONTEXTS ?= 48
 CONTEXTS_TEST ?= limits
