@@ -29,13 +29,13 @@ specification, section Write side). ``+test=short`` judges that pattern and
 gave ``FIGURE throughput_two_reads_pct`` 111.63 on the RTL with the two read
 paths (R14).
 
-Every testbench run named below for the base revision passes on the frozen
-RTL of commit 039ca63, in the bench check of the run recorded as Sign-off of
-the frozen RTL, and on the RTL of commits 274d630 and 5591b3d, which is the
-same, in both revisions, in the whole sign-off runs of ``make signoff`` in the run records Sign-off for
-release 1.0 (run 012) and Release 1.0 (run 013, commit 5591b3d, with the
-release bars). They also give the layout of both
-revisions, with zero global-routing overflow. ``make sim-contexts`` runs at
+Every testbench run named below passes on the RTL and bench of release 1.1
+(commit 02e3704), in both revisions, in the whole sign-off runs of ``make
+signoff`` in the run record Release 1.1 (run 014), which also gave the layout
+of both revisions with zero global-routing overflow. Earlier RTLs passed the
+bench of their time: the frozen RTL of commit 039ca63 in the run recorded as
+Sign-off of the frozen RTL, and release 1.0 (commit 5591b3d) in runs 012 and
+013. ``make sim-contexts`` runs at
 48 to 60 contexts are in Testbench, section Other numbers of contexts.
 
 .. list-table::
@@ -379,8 +379,8 @@ busiest macro's case sits exactly at the allowance.
      -
        - ``make check-floorplan``, with a layout of macros 2 and 1 abutted
          and one with a pair moved 13 um into the middle gap, both refused
-       - the router's DRT-9957 warning, absent from the final stage's log in
-         the layout of run 014
+       - the router's DRT-9957 warning, absent from every layout log of
+         run 014
    * - Q4
      - A variant map, macro (c / 4 + 4 (c mod 4) + w) mod M, gives contexts
        4g and 4g + 3 the same macro sequence at 12 macros, since 4 x 3 = 0

@@ -16,7 +16,11 @@ The block is a rectangle of 4:3 with its pins on three sides and nothing on
 the south edge. The outline was fixed at RTL freeze, with a die of 381.024 x
 285.660 um and the core from (2.160, 1.620) to (378.864, 284.040) um (run
 record Second whole sign-off run and RTL freeze, commit 039ca63). Take the
-pin positions from the LEF of the hand-off.
+pin positions from the LEF of the hand-off. Release 1.1 keeps every pin of
+release 1.0 in its place and on its layer, so a chip wired to release 1.0
+takes release 1.1 without change at the pins. Only the pin shapes on M6 and
+M7 reach 1 nm further into the die in the LEF, since the pin shapes are
+drawn afresh.
 
 Signals use M1 to M7 inside the block. M8 and M9 carry only the supply mesh,
 whose M9 straps are the supply pins. The LEF blocks M1 to M7 over the whole
@@ -28,22 +32,21 @@ edges and 1.620 um inside its north and south edges.
 
 Inside the block, the plan puts the sixteen buffer memories in two rows of
 four facing pairs, and neighbouring pairs stand back to back: in each row
-macros 2 and 1, and 6 and 5 (north), and 10 and 9, and 14 and 13 (south),
-abut along their edges without pins. The router warns of these four pairs
-(``DRT-9957``: their obstructions meet). Its own check found no violation,
-and the sign-off DRC sees each memory as an outline only, so the spacing
-between shapes near those edges in the memories' real layouts has not been
-checked. Check those four edges in the chip's DRC once the memories' layouts
-are merged (router warning in runs 012 and 013).
+macros 2 and 1, and 6 and 5 (north), and 10 and 9, and 14 and 13 (south).
+From release 1.1 on, each of those four pairs stands 0.144 um apart, twice
+the 0.072 um of M4 spacing that their obstructions need. In release 1.0 they
+abutted, and the router warned of them (``DRT-9957``: their obstructions
+meet). The warning is gone in the layouts of release 1.1. The sign-off DRC
+still sees each memory as an outline only, so check the memories' edges in
+the chip's DRC once their layouts are merged.
 
 Layout figures
 --------------
 
-Every figure below that these notes quote comes from the release run of
-commit 5591b3d (tag ``v1.0``), its ``make signoff`` with the release bars
-from a clean clone (run record Release 1.0, run 013). Its layouts are those
-of run 012 byte for byte. The two revisions share the figures unless a row
-says otherwise. Figures marked as estimates rest on the memory macros, whose
+Every figure below that these notes quote comes from run 014, ``make
+signoff`` with ``--record`` of commit 02e3704 in a clean clone (run record
+Release 1.1). The two revisions share the figures unless a row says
+otherwise. Figures marked as estimates rest on the memory macros, whose
 Liberty is a typical view only and whose GDS is an outline.
 
 .. list-table::
@@ -53,37 +56,37 @@ Liberty is a typical view only and whose GDS is an outline.
      - value
      - source
    * - ``core_clk`` insertion and skew, macro clock pins included
-     - 279.8 ps and 46.8 ps at SS, 192.0 ps and 32.5 ps at FF
+     - 296.2 ps and 37.1 ps at SS, 204.5 ps and 35.2 ps at FF
      - the project's clock check (``make checks``)
    * - ``ctl_clk`` insertion and skew
-     - 58.3 ps and 5.2 ps at SS, 37.5 ps and 3.7 ps at FF
+     - 60.2 ps and 6.3 ps at SS, 39.3 ps and 4.9 ps at FF
      - the project's clock check
    * - clock arrival from which the port budgets count, late and early
-     - ``core_clk`` 263.8 and 224.9 ps at SS, 205.2 and 176.3 ps at TT,
-       176.2 and 150.1 ps at FF; ``ctl_clk`` 47.0 and 40.2, 37.6 and 32.2,
-       32.9 and 28.4 ps
+     - ``core_clk`` 275.3 and 239.5 ps at SS, 216.9 and 186.3 ps at TT,
+       185.5 and 160.1 ps at FF; ``ctl_clk`` 47.7 and 40.8, 38.3 and 32.8,
+       33.8 and 29.1 ps
      - the hand-off check (``make check-handoff``)
    * - setup and hold, functional mode
-     - +69.5 ps setup at SS (ECO revision +69.3 ps), +11.1 ps hold at FF
-       and +27.0 ps at SS
+     - +60.7 ps setup at SS (ECO revision +51.7 ps), +9.4 ps hold at FF
+       and +33.2 ps at SS
      - sign-off, slack
    * - power on the workload, TT, 850 MHz
-     - 117.0 mW: memory macros 100.5 mW (estimate), combinational 6.4,
-       sequential 5.7, clock 4.4; leakage 2.7 mW of the total
+     - 117.4 mW: memory macros 100.5 mW (estimate), combinational 6.6,
+       sequential 5.7, clock 4.5; leakage 2.7 mW of the total
      - sign-off, power
    * - supply current
-     - about 167 mA into VDD and out of VSS (117.0 mW at 0.7 V)
+     - about 168 mA into VDD and out of VSS (117.4 mW at 0.7 V)
      - from the power above
    * - static IR drop, bump to cells
-     - 1.637% (11.5 mV) on VDD and 1.788% (12.5 mV) on VSS, against the
-       block's share of 2% (14 mV) per rail; ECO revision 1.637% and 1.789%
+     - 1.629% (11.4 mV) on VDD and 1.786% (12.5 mV) on VSS, against the
+       block's share of 2% (14 mV) per rail; ECO revision 1.630% and 1.787%
      - sign-off, ir, with the feed points below
    * - scan chains
      - 8 chains of 1,918 and 1,919 flops, 2 lockup latches
      - the project's scan check
 
 The flow's own timing of the same layout reads the tree a little
-differently (293.8 ps of ``core_clk`` insertion at SS in its final report),
+differently (311.1 ps of ``core_clk`` insertion at SS in its final report),
 because it takes the latest arrival over its two loaded corners. Balance
 against the figures of the table.
 
@@ -131,7 +134,7 @@ Ports and sides
 
 The west and east pins lie within the band between the two macro rows, and
 the north pins within the gap in the middle of the north row, with the two
-clock pins within 4 um of its middle. Each bus is placed in bit order. On the
+clock pins within 2 um of its middle. Each bus is placed in bit order. On the
 west edge the data and byte enables lie lowest, the handshake and
 ``rec_tid`` above them, and the ``vrd_`` ports highest, nearest the north
 row. The port budgets that the block was closed to, the time each port may
@@ -304,8 +307,8 @@ the fast view takes figures from the slow corner (here the minimum period),
 which can hide hold misses at the top. The constraints are read with
 ``::hre_views`` set, which leaves out ``set_driving_cell``, because a timing
 model can add a driver's delay to every arc. The clock arcs start at the
-clock pins, so they include the block's own clock tree. In run 013 the fast
-view's clock-to-output is at most 63% of the slow view's, and
+clock pins, so they include the block's own clock tree. In run 014 the fast
+view's clock-to-output is at most 61% of the slow view's, and
 the typical view lies between them.
 
 Note what the views leave out:
@@ -342,7 +345,7 @@ views. Times are in ps and loads in fF, the units of the kit's libraries,
 because the file has no ``set_units``. The functional SDC holds ``scan_en``
 and ``scan_mode`` at 0, and the shift SDC holds both at 1.
 
-Every hand-off SDC of run 013 held the same commands as the
+Every hand-off SDC of run 014 held the same commands as the
 constraints that sign-off read at the same mode and corner (its
 ``timing/MODE/CORNER/effective.sdc``), for both revisions, once times were
 scaled to ns. Only the reference pins differ, because sign-off extracts the
@@ -375,8 +378,8 @@ own timing and the revision's sign-off configuration. It fails on:
   layer that is not blocked in the LEF;
 - a clocked interface port whose arcs in a view differ from the layout's own
   timing of that port at the same corner by more than 3 ps on the
-  optimistic side or 8 ps on the pessimistic side (the views give hold up
-  to 6.1 ps and setup up to 3.5 ps above the layout at SS);
+  optimistic side or 8 ps on the pessimistic side (release 1.0's views
+  gave hold up to 6.1 ps and setup up to 3.5 ps above the layout at SS);
 - an interface port that misses its budget in the layout, or an input whose
   setup arc leaves less time outside the block than the budget of the
   sign-off configuration's ``[[timing.port]]`` entries, counted from the
@@ -406,7 +409,7 @@ range-merge unit, so that a fragment whose message length differs from its
 context's recorded one, or that ends past it, drops the context with
 MALFORMED (rule 11 in Spicebush-HRE interface), where the base revision
 truncates it. Either drops into the same place on the chip. Compared on the
-views of run 013:
+views of run 014:
 
 .. list-table::
    :header-rows: 1
@@ -425,8 +428,8 @@ views of run 013:
      - only the verdict of a fragment whose message length disagrees with
        its context's, as above
    * - netlist, GDS and parasitics
-     - differ by the ECO's 114 added cells and 1 removed repair cell in the
-       range-merge unit
+     - differ by the ECO's 121 added cells in the range-merge unit and the 2
+       pins that it moves to the new class bit
    * - timing views
      - the worst arc of each interface within 0.1 ps of the base
        revision's at every corner
@@ -441,8 +444,8 @@ patched RTL's synthesized netlist, register by register, in sign-off, and that
 netlist against the patched RTL. The proof from reset finds a difference 9
 core cycles from the start of the reset on a copy of the routed netlist in
 which one of the ECO's cells is inverted (``make eco-equiv-routed-broken``,
-on the layout of commit 5194cec and again in runs 012 and 013, where the
-checker found the difference at frame 18 in 47 s and 63 s).
+on the layout of commit 5194cec and again in runs 012, 013 and 014, where
+the checker found the difference at frame 18 in 47 s, 63 s and 69 s).
 
 Both revisions carry a second read path in the buffer bank, a queue of eight
 walk requests and a write queue of nine entries, added after the freeze to

@@ -4,8 +4,9 @@ Release 1.0
 This is the release run of Spicebush-HRE 1.0: both revisions, the base
 revision and the functional ECO revision, rebuilt from commit 5591b3d in a
 clean clone and signed off in one ``make signoff`` with the release bars
-(``signoff run --release``) for each. Commit 5591b3d carries the tag
-``v1.0``.
+(``signoff run --release``) for each. Release 1.0 is named by its commit,
+5591b3d, since the repository holds no tags (a tag ``v1.0`` set in the
+working clone of this run did not reach it).
 
 The release commit
 ------------------

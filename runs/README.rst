@@ -127,7 +127,7 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - 0
      - 12,001 (ECO revision 12,016)
    * - `013-release-1.0 <013-release-1.0.rst>`_
-     - 5591b3d (clean clone, tag ``v1.0``)
+     - 5591b3d (clean clone)
      - release run of both revisions, SIGNOFF PASS with ``--release``
      - +69.5 (ECO revision +69.3)
      - 0
@@ -135,3 +135,40 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - 0
      - 0
      - 12,001 (ECO revision 12,016)
+   * - `014-release-1.1 <014-release-1.1.rst>`_
+     - 02e3704 (clean clone)
+     - sign-off of both revisions with ``--record``, SIGNOFF PASS
+     - +60.7 (ECO revision +51.7)
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 12,136 (ECO revision 12,153)
+
+Releases
+--------
+
+Each release is named by its commit, since the repository holds no tags.
+A release run is ``make signoff RECORD= RELEASE=--release`` of that commit
+in a clean clone, with ``build/`` empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - run
+     - base revision
+     - ECO revision
+   * - 1.0
+     - 5591b3d
+     - 013
+     - SIGNOFF PASS hre: 29 passed
+     - SIGNOFF PASS hre_eco: 30 passed
+   * - 1.1
+     - the commit that adds run record 014 and its ``runs/signoff.csv``
+       (a candidate until its release run)
+     - release run not yet made; the verdicts on the right are run 014's,
+       with ``--record``, on commit 02e3704
+     - SIGNOFF PASS hre: 28 passed
+     - SIGNOFF PASS hre_eco: 29 passed
