@@ -166,7 +166,7 @@ in a clean clone, with ``build/`` empty.
      - SIGNOFF PASS hre: 29 passed
      - SIGNOFF PASS hre_eco: 30 passed
    * - 1.1
-     - the commit that adds run record 014 and its ``runs/signoff.csv``
+     - 57cf38e, which adds run record 014 and its ``runs/signoff.csv``
        (a candidate until its release run)
      - release run not yet made; the verdicts on the right are run 014's,
        with ``--record``, on commit 02e3704
