@@ -30,9 +30,10 @@ gave ``FIGURE throughput_two_reads_pct`` 111.63 on the RTL with the two read
 paths (R14).
 
 Every testbench run named below passes on the RTL and bench of release 1.1
-(commit 02e3704), in both revisions, in the whole sign-off runs of ``make
-signoff`` in the run record Release 1.1 (run 014), which also gave the layout
-of both revisions with zero global-routing overflow. Earlier RTLs passed the
+(commit 57cf38e, whose RTL and bench are those of commit 02e3704), in both
+revisions, in the whole sign-off runs of ``make signoff`` in the run records
+Release 1.1 (run 014, which also gave the layout of both revisions with zero
+global-routing overflow) and Release run of release 1.1 (run 015). Earlier RTLs passed the
 bench of their time: the frozen RTL of commit 039ca63 in the run recorded as
 Sign-off of the frozen RTL, and release 1.0 (commit 5591b3d) in runs 012 and
 013. ``make sim-contexts`` runs at
@@ -109,7 +110,9 @@ Sign-off of the frozen RTL, and release 1.0 (commit 5591b3d) in runs 012 and
        lower placement density as room for the ECO's cells.
      -
        - ``make check-floorplan`` in CI (region and density)
-       - ECO run not yet run
+       - the functional ECO, whose 121 added cells join the range-merge
+         region and route with zero overflow, and whose frozen check passed
+         in runs 014 and 015 (run record Release 1.1)
    * - R6
      - ``ctl_rst_n`` falls 30 ps before a core edge while M1 compares an
        1,800-byte message with a limit of 1,500 that resets to 2,048. The
@@ -380,7 +383,7 @@ busiest macro's case sits exactly at the allowance.
        - ``make check-floorplan``, with a layout of macros 2 and 1 abutted
          and one with a pair moved 13 um into the middle gap, both refused
        - the router's DRT-9957 warning, absent from every layout log of
-         run 014
+         runs 014 and 015
    * - Q4
      - A variant map, macro (c / 4 + 4 (c mod 4) + w) mod M, gives contexts
        4g and 4g + 3 the same macro sequence at 12 macros, since 4 x 3 = 0

@@ -45,7 +45,9 @@ Layout figures
 
 Every figure below that these notes quote comes from run 014, ``make
 signoff`` with ``--record`` of commit 02e3704 in a clean clone (run record
-Release 1.1). The two revisions share the figures unless a row says
+Release 1.1). Run 015, the release run of release 1.1 (commit 57cf38e, with
+the release bars), rebuilt both layouts byte for byte and gave the same
+sign-off figures (run record Release run of release 1.1). The two revisions share the figures unless a row says
 otherwise. Figures marked as estimates rest on the memory macros, whose
 Liberty is a typical view only and whose GDS is an outline.
 
@@ -345,7 +347,7 @@ views. Times are in ps and loads in fF, the units of the kit's libraries,
 because the file has no ``set_units``. The functional SDC holds ``scan_en``
 and ``scan_mode`` at 0, and the shift SDC holds both at 1.
 
-Every hand-off SDC of run 014 held the same commands as the
+Every hand-off SDC of runs 014 and 015 held the same commands as the
 constraints that sign-off read at the same mode and corner (its
 ``timing/MODE/CORNER/effective.sdc``), for both revisions, once times were
 scaled to ns. Only the reference pins differ, because sign-off extracts the
@@ -444,8 +446,9 @@ patched RTL's synthesized netlist, register by register, in sign-off, and that
 netlist against the patched RTL. The proof from reset finds a difference 9
 core cycles from the start of the reset on a copy of the routed netlist in
 which one of the ECO's cells is inverted (``make eco-equiv-routed-broken``,
-on the layout of commit 5194cec and again in runs 012, 013 and 014, where
-the checker found the difference at frame 18 in 47 s, 63 s and 69 s).
+on the layout of commit 5194cec and again in runs 012, 013, 014 and 015,
+where the checker found the difference at frame 18 in 47 s, 63 s, 69 s and
+67 s).
 
 Both revisions carry a second read path in the buffer bank, a queue of eight
 walk requests and a write queue of nine entries, added after the freeze to

@@ -249,7 +249,8 @@ Not run, or estimates
 - The release bars (``make signoff RECORD= RELEASE=--release``) on the
   commit that holds this record were not run in the same session, because
   a whole ``make signoff`` takes over three hours and two at once run out of
-  memory. Until that run, release 1.1 is a candidate, not a release.
+  memory. That run is run 015 (run record Release run of release 1.1),
+  on commit 57cf38e, which holds this record.
 - DRC on the windows that the sign-off sample leaves out.
 - Paths through the memory macros, their power and the IR drop rest on
   typical-only views and are estimates. The macros' GDS is an outline, so

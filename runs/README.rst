@@ -144,6 +144,15 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - 0
      - 0
      - 12,136 (ECO revision 12,153)
+   * - `015-release-1.1 <015-release-1.1.rst>`_
+     - 57cf38e (clean clone)
+     - release run of both revisions, SIGNOFF PASS with ``--release``
+     - +60.7 (ECO revision +51.7)
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 12,136 (ECO revision 12,153)
 
 Releases
 --------
@@ -166,9 +175,7 @@ in a clean clone, with ``build/`` empty.
      - SIGNOFF PASS hre: 29 passed
      - SIGNOFF PASS hre_eco: 30 passed
    * - 1.1
-     - 57cf38e, which adds run record 014 and its ``runs/signoff.csv``
-       (a candidate until its release run)
-     - release run not yet made; the verdicts on the right are run 014's,
-       with ``--record``, on commit 02e3704
-     - SIGNOFF PASS hre: 28 passed
-     - SIGNOFF PASS hre_eco: 29 passed
+     - 57cf38e
+     - 015
+     - SIGNOFF PASS hre: 29 passed
+     - SIGNOFF PASS hre_eco: 30 passed
