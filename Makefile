@@ -33,7 +33,8 @@ SDC_FILE := constraints/hre_func.sdc
 SDC_SHIFT_FILE := constraints/hre_shift.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 
-# Threshold voltages of the logic; the clock tree alone adds SLVT buffers
+# Threshold voltages of synthesis; SLVT joins from the clock tree on, for the tree's
+# buffers and the cells that the threshold voltage step moves
 VTS := LVT RVT
 VT_TAG_LVT := L
 VT_TAG_RVT := R
@@ -42,16 +43,20 @@ VT_TAG_SLVT := SL
 # Kit views, Liberty unpacked at run time into the build folder
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 LIB_DIR := $(BUILD)/lib
-cell_libs = $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
-  AO_$(vt)_$(1)_nldm_211120.lib INVBUF_$(vt)_$(1)_nldm_220122.lib OA_$(vt)_$(1)_nldm_211120.lib \
-  SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib))
-LIBS_SS := $(call cell_libs,SS)
-LIBS_TT := $(call cell_libs,TT)
-LIBS_FF := $(call cell_libs,FF)
+cell_libs = $(foreach vt,$(1),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
+  AO_$(vt)_$(2)_nldm_211120.lib INVBUF_$(vt)_$(2)_nldm_220122.lib OA_$(vt)_$(2)_nldm_211120.lib \
+  SEQ_$(vt)_$(2)_nldm_220123.lib SIMPLE_$(vt)_$(2)_nldm_211120.lib))
+LIBS_SS := $(call cell_libs,$(VTS),SS)
+LIBS_TT := $(call cell_libs,$(VTS),TT)
+LIBS_FF := $(call cell_libs,$(VTS),FF)
+SLVT_LIBS_SS := $(call cell_libs,SLVT,SS)
+SLVT_LIBS_TT := $(call cell_libs,SLVT,TT)
+SLVT_LIBS_FF := $(call cell_libs,SLVT,FF)
 MACROS := fakeram7_256x256 fakeram7_64x256 fakeram7_64x28 fakeram_256x64
 MACRO_LIBS := $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef)
+SLVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
 
 # Stage results
@@ -66,6 +71,7 @@ export RESULTS_DIR := $(BUILD)
 export NUM_CORES := $(THREADS)
 export SYNTH_NETLIST_FILES := $(NETLIST)
 export LIB_DIR LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+export SLVT_LIBS_SS SLVT_LIBS_TT SLVT_LIBS_FF SLVT_LEF
 
 .PHONY: all synth libs sim sim-contexts equiv early ci ci-flow clean FORCE
 all: synth
@@ -77,7 +83,7 @@ update_hash = @mkdir -p $(@D); \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "hash: $(@F) changed"; fi
 
 # Unpack the kit's Liberty
-libs: $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(MACRO_LIBS)
+libs: $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(SLVT_LIBS_SS) $(SLVT_LIBS_TT) $(SLVT_LIBS_FF) $(MACRO_LIBS)
 $(LIB_DIR)/%.lib: $(KIT_LIB)/%.lib.gz
 	@mkdir -p $(@D)
 	gunzip -c $< > $@

@@ -24,13 +24,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.000,
+      "target_ns": 1.000
     },
     {
       "port": "ctl_clk",
-      "period_ns": 2.352,
-      "target_ns": 2.352
+      "period_ns": 2.000,
+      "target_ns": 2.000
     }
   ],
   "reset": {
@@ -58,18 +58,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=short",
-      "+test=cut",
-      "+test=busy",
-      "+test=resets",
-      "+test=limits",
-      "+test=walker",
-      "+test=registers",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=workload +seed=2",
-      "+test=resets +seed=3"
+      "+test=workload +period_ns=1.000",
+      "+test=short +period_ns=1.000",
+      "+test=cut +period_ns=1.000",
+      "+test=busy +period_ns=1.000",
+      "+test=resets +period_ns=1.000",
+      "+test=limits +period_ns=1.000",
+      "+test=walker +period_ns=1.000",
+      "+test=registers +period_ns=1.000",
+      "+test=random +seed=1 +period_ns=1.000",
+      "+test=random +seed=2 +period_ns=1.000",
+      "+test=workload +seed=2 +period_ns=1.000",
+      "+test=resets +seed=3 +period_ns=1.000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,7 @@
 # Spicebush-HRE functional mode
 
-set core_period 1176
-set ctl_period 2352
+set core_period 1000
+set ctl_period 2000
 
 # Hold scan shift off in use
 set_case_analysis 0 [get_ports scan_en]

@@ -9,14 +9,14 @@ puts "check: clocks at the $corner corner of $::env(CHECK_DEF)"
 
 # Read the corner's views, the routed layout and its parasitics
 if {$corner eq "slow"} {
-  set libraries [concat $::env(LIBS_SS) $::env(CLOCK_LIBS_SS)]
+  set libraries [concat $::env(LIBS_SS) $::env(SLVT_LIBS_SS)]
 } elseif {$corner eq "fast"} {
-  set libraries [concat $::env(LIBS_FF) $::env(CLOCK_LIBS_FF)]
+  set libraries [concat $::env(LIBS_FF) $::env(SLVT_LIBS_FF)]
 } else {
   error "check: no corner named $corner"
 }
 read_lef $::env(TECH_LEF)
-foreach file [concat $::env(CELL_LEFS) $::env(CLOCK_LEF) $::env(MACRO_LEFS)] {
+foreach file [concat $::env(CELL_LEFS) $::env(SLVT_LEF) $::env(MACRO_LEFS)] {
   read_lef $file
 }
 foreach file [concat $libraries $::env(MACRO_LIBS)] {

@@ -28,8 +28,8 @@ proc load_stage {name} {
 proc load_stage_corners {name} {
   define_corners slow fast
   foreach corner {slow fast} files [list $::env(LIBS_SS) $::env(LIBS_FF)] \
-    clock_files [list $::env(CLOCK_LIBS_SS) $::env(CLOCK_LIBS_FF)] {
-    foreach file [concat $files $clock_files $::env(MACRO_LIBS)] {
+    slvt_files [list $::env(SLVT_LIBS_SS) $::env(SLVT_LIBS_FF)] {
+    foreach file [concat $files $slvt_files $::env(MACRO_LIBS)] {
       read_liberty -corner $corner $file
     }
   }

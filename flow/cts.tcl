@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage_corners place
-read_lef -library $::env(CLOCK_LEF)
+read_lef -library $::env(SLVT_LEF)
 read_constraints
 
 # Free the tree's buffers, whose Liberty was read before their LEF

@@ -62,7 +62,7 @@ $(ECO_FINAL) $(ECO_BUILD)/scan_chains.txt &: $(ECO_STAMPS)/finish.hash $(BUILD)/
 eco-gds: $(ECO_BUILD)/final.gds
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/stream_gds.py
 	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(ECO_BUILD)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) --macro-lef $(MACRO_LEFS) --gds $(CELL_GDS) --top $(TOP) --out $@
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SLVT_LEF) --macro-lef $(MACRO_LEFS) --gds $(CELL_GDS) --top $(TOP) --out $@
 
 # Equivalence of the patched RTL's netlist with the patched RTL. Sign-off's equiv check proves
 # the changed layout's netlist equal to that netlist.
@@ -85,11 +85,11 @@ $(ECO_EQUIV_DIR)/pass: $(ECO_STAMPS)/equiv.hash
 ECO_ROUTED_EQUIV_DIR := $(ECO_BUILD)/equiv_routed
 ECO_ROUTED_EQUIV = $(RUN_EQUIV) top=$(TOP) stages=$(ECO_BUILD)/synth/stages threads=$(THREADS) \
   'clocks=core_clk ctl_clk' constants=scan_en=0 remove=scan_out 'reset=core_rst_n=0 ctl_rst_n=0' \
-  'libs=$(LIBS_SS) $(MACRO_LIBS) $(CLOCK_LIBS_SS)' 'rtl=$(ECO_RTL_FILES)'
+  'libs=$(LIBS_SS) $(MACRO_LIBS) $(SLVT_LIBS_SS)' 'rtl=$(ECO_RTL_FILES)'
 eco-equiv-routed: $(ECO_ROUTED_EQUIV_DIR)/pass
 $(ECO_STAMPS)/equiv_routed.hash: private HASH_EXTRA = $(EQUIV_VERSION) $(SYNTH_VERSION)
 $(ECO_STAMPS)/equiv_routed.hash: $(ECO_BUILD)/final.v $(ECO_RTL_FILES) $(LIBS_SS) $(MACRO_LIBS) \
-  $(CLOCK_LIBS_SS) tools/equiv.tcl FORCE
+  $(SLVT_LIBS_SS) tools/equiv.tcl FORCE
 	$(update_hash)
 $(ECO_ROUTED_EQUIV_DIR)/pass: $(ECO_STAMPS)/equiv_routed.hash
 	$(call need_tool,$(EQUIV_VERSION),equivalence)
@@ -104,7 +104,7 @@ ECO_BROKEN_NETLIST := $(ECO_BUILD)/broken/class_inverted.v
 eco-equiv-routed-broken: $(ECO_BROKEN_DIR)/pass
 $(ECO_STAMPS)/equiv_routed_broken.hash: private HASH_EXTRA = $(EQUIV_VERSION) $(SYNTH_VERSION)
 $(ECO_STAMPS)/equiv_routed_broken.hash: $(ECO_BUILD)/final.v tests/cases/eco_class_inverted.sed $(ECO_RTL_FILES) \
-  $(LIBS_SS) $(MACRO_LIBS) $(CLOCK_LIBS_SS) tools/equiv.tcl FORCE
+  $(LIBS_SS) $(MACRO_LIBS) $(SLVT_LIBS_SS) tools/equiv.tcl FORCE
 	$(update_hash)
 $(ECO_BROKEN_DIR)/pass: $(ECO_STAMPS)/equiv_routed_broken.hash
 	$(call need_tool,$(EQUIV_VERSION),equivalence)

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage_corners cts
+load_stage_corners vt
 set ::clock_tree_built 1
 read_constraints
 set_route_layers

@@ -20,8 +20,7 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .gds .spef _scan_chains.txt _pins.csv) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 HANDOFF_REPORTS := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/reports/handoff_ports_$(corner).txt)
 HANDOFF_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7
-CLOCK_LIBS_TT := $(LIB_DIR)/asap7sc7p5t_INVBUF_$(CLOCK_VT)_TT_nldm_220122.lib
-export HANDOFF_DIR CLOCK_LIBS_TT
+export HANDOFF_DIR
 
 .PHONY: handoff check-handoff check-handoff-broken check-handoff-signoff
 handoff: $(HANDOFF_VIEWS)
@@ -40,7 +39,7 @@ $(STAMPS)/final.sum: FORCE
 # each mode at each corner, each in a session of its own
 $(STAMPS)/handoff.hash: private HASH_EXTRA = $(PNR_VERSION) $(HANDOFF_MODE_FILES)
 $(STAMPS)/handoff.hash: $(STAMPS)/final.sum $(SDC_FILES) $(wildcard signoff/*.toml) flow/handoff.tcl flow/handoff.mk \
-  flow/signoff_config.py $(LAYOUT_COMMON) $(TREE_INPUTS) $(LIBS_TT) $(CLOCK_LIBS_TT) FORCE
+  flow/signoff_config.py $(LAYOUT_COMMON) $(TREE_INPUTS) $(LIBS_TT) $(SLVT_LIBS_TT) FORCE
 	$(update_hash)
 $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) &: $(STAMPS)/handoff.hash
 	$(call need_tool,$(PNR_VERSION),the router)

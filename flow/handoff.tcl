@@ -79,7 +79,7 @@ proc load_corner {view} {
   define_corners {*}$loaded
   foreach corner $loaded {
     set tag [lindex [dict get $::corners $corner] 0]
-    foreach file [concat $::env(LIBS_$tag) $::env(CLOCK_LIBS_$tag) $::env(MACRO_LIBS)] {
+    foreach file [concat $::env(LIBS_$tag) $::env(SLVT_LIBS_$tag) $::env(MACRO_LIBS)] {
       read_liberty -corner $corner $file
     }
   }

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_lef $::env(TECH_LEF)
-foreach file [concat $::env(CELL_LEFS) $::env(CLOCK_LEF) $::env(MACRO_LEFS)] {
+foreach file [concat $::env(CELL_LEFS) $::env(SLVT_LEF) $::env(MACRO_LEFS)] {
   read_lef $file
 }
 read_def $::env(PICTURE_DEF)

@@ -53,7 +53,7 @@ set ::env(PDN_M5_WIDTH) 0.216
 set ::env(PDN_M5_PITCH) 2.7
 set ::env(PDN_M6_PITCH) 2.7
 set ::env(PDN_M7_PITCH) 6.25
-set ::env(PDN_TOP_WIDTH) 1.6
+set ::env(PDN_TOP_WIDTH) 3.2
 
 # Scan
 set ::env(SCAN_CHAINS) 8
@@ -96,6 +96,12 @@ set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 10
 set ::env(SETUP_SLACK_MARGIN) 10
 set ::env(HOLD_SLACK_MARGIN) 15
+
+# Threshold voltage
+# SLVT goes to cells on paths under the margin after the clock tree. The bound stays under
+# the specification's 25% of cells with room for the repairs that follow, which add no SLVT.
+set ::env(VT_SETUP_MARGIN) 50
+set ::env(VT_SLVT_SHARE) 20
 
 # Routing
 set ::env(MIN_ROUTING_LAYER) M2

@@ -2,13 +2,7 @@
 
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(LIBS_SS) $(MACRO_LIBS)
 
-# Clock buffers in SLVT, held to the insertion delay limit; logic stays in the flavours of VTS
-CLOCK_VT := SLVT
-CLOCK_LIBS_SS := $(LIB_DIR)/asap7sc7p5t_INVBUF_$(CLOCK_VT)_SS_nldm_220122.lib
-CLOCK_LIBS_FF := $(LIB_DIR)/asap7sc7p5t_INVBUF_$(CLOCK_VT)_FF_nldm_220122.lib
-CLOCK_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(CLOCK_VT))_1x_220121a.lef
-export CLOCK_LIBS_SS CLOCK_LIBS_FF CLOCK_LEF
-TREE_INPUTS := $(LIBS_FF) $(CLOCK_LIBS_SS) $(CLOCK_LIBS_FF)
+TREE_INPUTS := $(LIBS_FF) $(SLVT_LIBS_SS) $(SLVT_LIBS_FF)
 OPENROAD ?= openroad
 
 .PHONY: floorplan pdn scan place picture check-floorplan check-flow-refusals
@@ -118,11 +112,21 @@ $(BUILD)/cts.odb $(BUILD)/cts.def &: $(STAMPS)/cts.hash
 	$(call need_tool,$(PNR_VERSION),the router)
 	$(PNR) -log $(BUILD)/cts.log flow/cts.tcl
 
+# Threshold voltage: cells of late paths to SLVT, then hold repair at both corners
+.PHONY: vt
+vt: $(BUILD)/vt.odb
+$(STAMPS)/vt.hash: private HASH_EXTRA = $(PNR_VERSION)
+$(STAMPS)/vt.hash: $(BUILD)/cts.odb $(SDC_FILES) flow/vt.tcl $(LAYOUT_COMMON) $(TREE_INPUTS) FORCE
+	$(update_hash)
+$(BUILD)/vt.odb $(BUILD)/vt.def &: $(STAMPS)/vt.hash
+	$(call need_tool,$(PNR_VERSION),the router)
+	$(PNR) -log $(BUILD)/vt.log flow/vt.tcl
+
 # Global routing with repair, then detailed routing
 .PHONY: groute droute finish
 groute: $(BUILD)/groute.odb
 $(STAMPS)/groute.hash: private HASH_EXTRA = $(PNR_VERSION)
-$(STAMPS)/groute.hash: $(BUILD)/cts.odb $(SDC_FILES) flow/groute.tcl $(LAYOUT_COMMON) $(TREE_INPUTS) FORCE
+$(STAMPS)/groute.hash: $(BUILD)/vt.odb $(SDC_FILES) flow/groute.tcl $(LAYOUT_COMMON) $(TREE_INPUTS) FORCE
 	$(update_hash)
 $(BUILD)/groute.odb $(BUILD)/groute.def &: $(STAMPS)/groute.hash
 	$(call need_tool,$(PNR_VERSION),the router)
@@ -157,12 +161,12 @@ $(BUILD)/pictures/route_congestion.png: $(BUILD)/groute.def flow/picture_route.t
 
 # GDS: the final DEF with the kit's cell layouts, macros from their LEF
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-CELL_GDS := $(foreach vt,$(VTS) $(CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+CELL_GDS := $(foreach vt,$(VTS) SLVT,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
 .PHONY: gds
 gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(BUILD)/final.def flow/stream_gds.py
 	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(BUILD)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) --macro-lef $(MACRO_LEFS) --gds $(CELL_GDS) --top $(TOP) --out $@
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SLVT_LEF) --macro-lef $(MACRO_LEFS) --gds $(CELL_GDS) --top $(TOP) --out $@
 
 # Insertion delay and skew of both clocks at both corners, from the routed layout and
 # its parasitics, then the same check on a layout with a weak root buffer and a weak

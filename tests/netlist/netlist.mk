@@ -12,10 +12,10 @@ NETSIM_PREPARE = python3 tests/netlist/prepare.py --cell-bench tests/netlist/cel
 netlist-sims: scan-flush scan-flush-broken scan-lockup-broken reset-x reset-x-broken netlist-cells-broken
 
 # Cell models from the slow Liberty of every flavour in the netlist
-$(NETSIM_CELLS): $(LIBS_SS) $(CLOCK_LIBS_SS) tools/netsim.tcl
+$(NETSIM_CELLS): $(LIBS_SS) $(SLVT_LIBS_SS) tools/netsim.tcl
 	$(call need_tool,$(SYNTH_VERSION),synthesis)
-	@test -n '$(CLOCK_LIBS_SS)' || { echo "$@: CLOCK_LIBS_SS is not set"; exit 1; }
-	$(RUN_NETSIM) step=models 'models=$(CELL_MODELS)' out=$@ 'libs=$(LIBS_SS) $(CLOCK_LIBS_SS)'
+	@test -n '$(SLVT_LIBS_SS)' || { echo "$@: SLVT_LIBS_SS is not set"; exit 1; }
+	$(RUN_NETSIM) step=models 'models=$(CELL_MODELS)' out=$@ 'libs=$(LIBS_SS) $(SLVT_LIBS_SS)'
 
 # Copy the routed netlist and its chain list into a run folder. They are never built
 # here, and the copy keeps a rebuild of the layout from changing them under a run.

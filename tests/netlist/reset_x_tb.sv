@@ -68,7 +68,7 @@ module reset_x_tb;
     "sni_tlast", "sni_tid", "sni_tuser", "csr_bresp", "csr_rdata", "csr_rresp", "scan_out"};
 
   // Run ctl_clk at half the core rate, rising with every other core edge
-  real period_ns = 1.176;
+  real period_ns = 1.000;
   logic running = 1'b0;
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
