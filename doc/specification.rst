@@ -759,27 +759,65 @@ mesh.
 Timing budgets
 --------------
 
-The clock period is 1.176 ns. Every budget below keeps the setup uncertainty
-of 35 ps and a 5% derate out of the cycle.
+Release 1.2 is the 1 GHz grade of the block. ``core_clk`` runs at 1.000 ns
+and ``ctl_clk`` at 2.000 ns, synchronous, with rising edges aligned. Setup is
+checked at the slow corner with 35 ps of setup uncertainty and a 5% late
+derate on every cell and wire, 10% on the macros, whose views are typical
+only. A path between two registers of one clock meets setup when
+
+.. code-block:: text
+
+   1.05 x (clock to output + logic + wires) + setup <= period - 35 ps
+
+A core path therefore has 965 ps for its derated delay and its capturing
+register's setup, and the clock skew between its two registers adds to this
+or takes from it. The budgets below take the derate as 5% of the delays that
+they list, or as 5% of the cycle where a whole cycle is shared out. Figures
+through the macros are estimates, because the kit gives them a typical view
+only.
+
+Range update
+~~~~~~~~~~~~
+
+M2 runs from the loaded state register through the eight range comparisons,
+the merge, compaction, completion and the verdict into the kept-state and
+loaded-state registers, and its result is loaded back for the next record of
+the same context. Its budget is the 1,000 ps cycle less 35 ps of uncertainty,
+50 ps of derate (5% of the cycle), 50 ps clock to output and 15 ps setup,
+which leaves 850 ps for the logic and its wires. The same sum gave 1,016 ps
+in release 1.1 at 850 MHz, with 60 ps of derate, and the loop therefore has
+166 ps less. M2 stays a loop of one cycle, because back-to-back records of
+one context must see each other's results within the two-cycle update.
+
+The state read path, from the macros beside the unit through the source mux
+into the loaded-state register, needs 218 ps (estimate) plus about 150 ps of
+mux and wire. With the derates and the 15 ps setup that is 412 ps, which
+leaves 553 ps of the 965 ps (estimate). The state macros' address and chip
+enable are decoded in P from the ring's context index and the phase flops,
+and need the macros' 50 ps setup (estimate).
+
+The ECO revision adds a key and length comparison to M2 (section Functional
+ECO), which the region's lower density leaves room for. In release 1.1 that
+path had +31.0 ps in the flow's routed timing, and the ECO revision's worst
+path +51.7 ps in sign-off (run record Release 1.1). At 1 GHz they are 145.5
+and 124.8 ps short as they stand, and the worse figure is the one budgeted
+(Design review, S3).
 
 Read path
 ~~~~~~~~~
 
-The plan budgeted the read path, from a buffer macro through two mux stages
-to the walker's register, at about 60% of the cycle, 706 ps, of which the
-macro takes 218 ps (estimate). The first placement missed it by 729 ps,
-because synthesis merged the first stage across channels and 512 read bits
-left each channel (run record First placement at 850 MHz, on the RTL as it
-stood shortly before commit 9e8952f). The registered first stage that the
-plan allows was then taken, and the read latency became three cycles.
+The read path runs from a buffer macro through two mux stages to the read
+registers that the write unit and the walker take. It did not fit in one
+cycle, because synthesis merged the first mux stage across channels and 512
+read bits left each channel (run record First placement at 850 MHz, on the
+RTL as it stood shortly before commit 9e8952f). The first stage was therefore
+registered at the channel mouth, and the read latency became three cycles.
 With the second read path, the second stage is an OR of the four channels of
 one parity into that path's read register. Both registers feed the write
 unit, and the walker takes one of them through a 2:1 select after the
 registers, so 512 read bits leave the read registers where 256 did before.
-Both macros of a channel have the same parity, so each channel still sends
+Both macros of a channel have the same parity, and each channel still sends
 256 read bits out.
-That layout has not been placed yet, and its timing will be given in its run
-record.
 
 .. list-table::
    :header-rows: 1
@@ -794,8 +832,12 @@ record.
      - 80
    * - register setup
      - 30
-   * - total, macro to channel register
+   * - total, macro to channel register (estimate)
      - 368
+   * - derate, 10% of the macro and 5% of the mux and wire
+     - 28
+   * - left of the 965 ps (estimate)
+     - 569
    * - channel register clock to output
      - 50
    * - wire from the farthest channel mouth to the read register (up to
@@ -807,9 +849,15 @@ record.
      - 30
    * - total, channel register to read register
      - 340
+   * - derate, 5% of the register, wire and OR
+     - 16
+   * - left of the 965 ps
+     - 609
 
-Both segments leave more than half the cycle, which absorbs the slow corner
-on the cells.
+Both segments leave more than half of the 1,000 ps cycle after the derates.
+The segment figures are budgets, not measured paths, and the margin is there
+for the slow corner on the cells and for the detours of the routed wires.
+The run records give the measured slack.
 
 Write bus and macro inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -832,41 +880,95 @@ the request cycle from flopped requests.
      - 300
    * - macro setup (estimate)
      - 50
-   * - total
+   * - total (estimate)
      - 520
+   * - derate, 5% of the flop, decode and wire
+     - 24
+   * - left of the 965 ps (estimate)
+     - 421
 
-Range update
-~~~~~~~~~~~~
-
-M2 runs from the loaded state register through the eight range comparisons,
-the merge, compaction, completion and the verdict into the kept-state and
-loaded-state registers. Its budget is the cycle less 35 ps of uncertainty,
-60 ps of derate, 50 ps clock to output and 15 ps setup, so 1,016 ps. The
-state read path, from the macros beside the unit through the source mux into
-the loaded-state register, needs 218 ps (estimate) plus about 150 ps of mux
-and wire. The state macros' address and chip enable are decoded in P from the
-ring's context index and the phase flops, and need the macros' 50 ps setup
-(estimate). The ECO revision adds a key and length comparison to M2 (section
-Functional ECO), which the region's lower density leaves room for.
+The buffered wire across the band is the least certain segment, and the
+421 ps left is more than that segment's own budget.
 
 Port budgets
 ~~~~~~~~~~~~
+
+The budgets outside the block stay in picoseconds at 1 GHz, because they
+come from the neighbours' wires and registers. Sign-off counts them from the
+mean clock arrival at the block's registers, not from the clock pin. An
+input's data arrives at its pin the budget after that mean arrival, and an
+output's data must reach its pin the budget before the next one. What is
+left inside is the period less the budget and the 35 ps uncertainty.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - outside the block
-     - left inside
+     - clock
+     - outside the block (ps)
+     - left inside (ps)
+     - left inside in release 1.1, 850 MHz (ps)
    * - ``rec_``, ``vrd_``
-     - 470 ps
-     - 706 ps
+     - ``core_clk``
+     - 470
+     - 1,000 - 470 - 35 = 495
+     - 671.5
    * - ``sni_``
-     - 590 ps
-     - 586 ps
-   * - ``csr_`` (``ctl_clk``)
-     - 1,060 ps
-     - 1,292 ps
+     - ``core_clk``
+     - 590
+     - 1,000 - 590 - 35 = 375
+     - 551.5
+   * - ``csr_``
+     - ``ctl_clk``
+     - 1,060
+     - 2,000 - 1,060 - 35 = 905
+     - 1,257.9
+
+Two more terms come off what is left. The first is the port register's
+offset from the mean arrival, when it shortens the path, which is the case
+for a capturing register whose clock comes early or a launching register
+whose clock comes late. Sign-off holds the clock arrival at every register
+on a port path within 5% of the period of the mean, which is 50 ps on
+``core_clk`` and 100 ps on ``ctl_clk``. The second is the derate, 5% of the
+delay inside. At the offset's bound a stream or verdict port keeps
+(495 - 50) / 1.05 = 424 ps of delay inside, an SNI port
+(375 - 50) / 1.05 = 310 ps and a control port (905 - 100) / 1.05 = 767 ps.
+The port registers must therefore stand at their pins and close to the mean
+arrival, and the SNI ports, the tightest, can take little logic between the
+pin and the register (Design review, S1).
+
+Clock crossing
+~~~~~~~~~~~~~~
+
+A path from a ``ctl_clk`` register to a ``core_clk`` register is launched
+on a control edge and captured on the next core edge, 1.000 ns later. A path
+the other way is tightest when it is launched on the core edge halfway
+through a control cycle, and it is captured on the next control edge, again
+1.000 ns later. Both directions are therefore single-cycle paths of
+1.000 ns, with the budget of a core path. Hold is checked on the common edge
+in both directions, so it does not depend on either period. The crossing
+needs no exception, because a control register holds its value for two core
+cycles and a CLEAR reaches the core as one event.
+
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Every core path has 176.5 ps less than in release 1.1 (1,176.5 to
+1,000 ps), and every control path and AXI4-Lite port path 352.9 ps less
+(2,352.9 to 2,000 ps). The uncertainty, the derates and the port budgets do
+not depend on the period, so a path's slack at 1 GHz is its slack in release
+1.1 less the whole difference, and that is how paths are ranked for the
+grade. Release 1.1's worst setup slack in sign-off, +60.7 ps (run record
+Release 1.1), becomes -115.8 ps, and its layout does not close at 1 GHz as
+it stands.
+
+A layout that closes at 1 GHz also closes at 850 MHz. At the longer periods
+every setup path gets its 176.5 ps or 352.9 ps back, the port budgets are
+the same picoseconds, and the bound on the port registers' offset, a share
+of the period, is wider. Hold is checked on the common edge, within a domain
+and across the crossing, and is the same at either period. The macros and
+cells draw less power at 850 MHz, and the static drop is lower too. The
+1 GHz grade therefore covers the 850 MHz part.
 
 Clocks
 ------
