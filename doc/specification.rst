@@ -970,6 +970,27 @@ and across the crossing, and is the same at either period. The macros and
 cells draw less power at 850 MHz, and the static drop is lower too. The
 1 GHz grade therefore covers the 850 MHz part.
 
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis maps the logic to RVT and LVT cells, and the clock tree is built
+of SLVT buffers (section Clocks). After the clock tree, a step of its own
+(``flow/vt.tcl``) swaps cells between the flavours by setup slack, without
+sizing, buffering or moving them. Cells on paths with less than 50 ps of
+slack move to a faster flavour, SLVT included, and cells with slack to spare
+move to a slower one, which saves leakage. Faster cells shorten the hold
+paths too, and the step then repairs hold at the slow and fast corners. The
+repairs after this step use no SLVT, and the SLVT share stays as the step
+left it. The specification's limit is 25% of cells in SLVT, for the chip's
+leakage budget, and the step stops with an error when its share passes 20%,
+which keeps room under that limit.
+
+The step is needed because RVT and LVT alone are not enough at 1 GHz. With
+them, the paths that repair left after the clock tree kept only about 16 ps
+of setup slack before routing. That is too little for the routed wires and
+for the ECO's comparison in the M2 loop. The run record gives the SLVT
+share, the slack and the leakage that the step reaches.
+
 Clocks
 ------
 
