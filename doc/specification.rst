@@ -1070,46 +1070,70 @@ The static drop is judged against the chip's bumps, not against every top
 strap. The bumps are assumed at 50 um per rail on M9, the VSS array shifted by
 half a pitch from the VDD array, and every bump where an M8 and an M9 strap of
 its rail cross. The limit is 2% per rail, 14 mV of the 0.7 V typical supply,
-from the bump to the cells. The macros are taken at 3 mW for each 256x256
-macro and 1 mW for each other, all active, so 52 mW in all, and the cells at
-about 20 mW. On the workload, the power check of the frozen layout gives
-116.5 mW, of which 16.0 mW lies outside the macros (run record Sign-off of the
-frozen RTL).
+from the bump to the cells.
 
-A hand estimate shows where the drop goes. Over a buffer macro the load is
-1.07 uW/um2, 1.53 uA/um2 at 0.7 V, and the sheet resistances are taken from
-the platform's RC settings (M5 0.46, M6 0.38, M7 0.40 ohm per square, and M8
-and M9 assumed no better than M7).
+At 1 GHz the macros are taken at 3.53 mW for each 256x256 macro and 1.18 mW
+for each other macro, all active. These are the requirements' planning
+figures of 3 mW and 1 mW at 850 MHz, scaled by 1000 / 850, and they add up
+to 16 x 3.53 + 4 x 1.18 = 61.2 mW, against 52 mW in release 1.1. The cells'
+power comes from the workload's activity at 1 GHz.
+
+Release 1.1 gave 1.63% on VDD and 1.79% on VSS at 850 MHz in sign-off's
+static IR check (run record Release 1.1). The drop grows with the current,
+and at 1 GHz the VSS drop scales to about 1.79 x 1000 / 850 = 2.11%, over
+the limit before the added leakage of the faster cells is counted (estimate).
+The grid must therefore lower the drop by at least 5% (2 / 2.11 = 0.95),
+inside the same outline and with the same feed-point pitch. The M8 and M9
+mesh carries no signals, and it is widened first. Its straps go from 1.6 um
+to 2.0 um, the widest that the technology allows on those layers, since
+OpenROAD's pdngen stops with PDN-0107 on wider straps there.
+
+A hand estimate shows where the drop goes. Over a buffer macro the load was
+1.07 uW/um2 at 850 MHz, 3 mW over the macro's 33.25 x 84.0 um. At 1 GHz it
+is 1.07 x 3.53 / 3 = 1.26 uW/um2, 1.80 uA/um2 at 0.7 V. The sheet
+resistances are taken from the platform's RC settings (M5 0.46, M6 0.38, M7
+0.40 ohm per square, and M8 and M9 assumed no better than M7). Each bump
+feeds 50 x 50 um, 4.50 mA at this load. Each of its four arms on M8 and M9
+carries a quarter, 1.12 mA, drawn off evenly along 25 um of 2.0 um strap,
+whose resistance is 0.40 x 25 / 2.0 = 5.0 ohm, and drops half of the
+current times that resistance, 2.8 mV. The other layers are worked the same
+way.
 
 .. list-table::
    :header-rows: 1
 
-   * - path
+   * - path, at 1 GHz
      - M7 straps every 50 um per rail (bump pitch)
      - M7 straps every 6.25 um
-   * - M9 and M8 from the bump, four arms of 25 um, 1.6 um wide
-     - 3.0 mV
-     - 3.0 mV
+   * - M9 and M8 from the bump, four arms of 25 um, 2.0 um wide
+     - 2.8 mV
+     - 2.8 mV
    * - M7 from an M8 crossing, 25 um each way
-     - 17.6 mV
-     - 2.2 mV
+     - 20.7 mV
+     - 2.6 mV
    * - M6 to the nearest M7 strap
-     - 3.4 mV
+     - 4.0 mV
      - 0.1 mV
    * - M5, M2 and M1 to the cells and macro pins
-     - 0.6 mV
-     - 0.6 mV
+     - 0.7 mV
+     - 0.7 mV
    * - total
-     - 24.6 mV (3.5%)
-     - 5.9 mV (0.8%)
+     - 28.2 mV (4.0%)
+     - 6.2 mV (0.9%)
 
-M7 straps at the bump pitch alone break the limit, so they are placed every
-6.25 um, with M5 straps of 0.216 um and M6 straps every 2.7 um. Sign-off's
-static IR check on the frozen layout of commit 039ca63, with the 83 feed
-points of this bump model and the macro loads above, gave 1.65% on VDD and
-1.80% on VSS (run record Sign-off of the frozen RTL). The hand estimate is
-lower because it leaves out the vias, the cells' own rails and the denser
-logic of the band, so sign-off's figure governs.
+Every term grows with the load by 3.53 / 3 against release 1.1. The M8 and
+M9 term also falls by 1.6 / 2.0 with the wider straps, from 3.5 mV with
+straps of 1.6 um at this load to 2.8 mV, which takes the estimate with M7
+every 6.25 um from 6.9 to 6.2 mV. M7 straps at the bump pitch alone break the
+limit, so they are placed every 6.25 um, with M5 straps of 0.216 um and M6
+straps every 2.7 um.
+
+The hand estimate is lower than sign-off's figure, because it leaves out the
+vias, the cells' own rails and the denser logic of the band. Its 0.7 mV from
+the wider straps is about what the scaled drop of release 1.1 must lose,
+14.7 mV (2.11% of 0.7 V) against 14 mV, with nothing left for the added
+leakage. The margin is therefore thin (estimate). Sign-off's figure at 1 GHz,
+with the macro power above, governs, and the run record gives it.
 
 Scan
 ----
