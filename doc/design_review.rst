@@ -12,7 +12,8 @@ review of the architecture after the second read path and the walk request
 queue. R17 and R18 were confirmed by directed tests and fixed in the RTL. R19
 stays open and is listed in ``signoff/pending``. R20, found while answering
 R17, was fixed in release 1.1 by a new buffer address map, whose own review
-gave Q1 to Q4.
+gave Q1 to Q4. S1 to S4 come from the review of the release 1.2 change, the
+1 GHz grade, which worked cases through the plan by hand.
 The last column names the testbench runs (``+test=NAME``), the protocol model
 checks (``make model`` and the fault that ``make model-faults`` must find) and
 the run records that cover each row.
@@ -393,6 +394,88 @@ busiest macro's case sits exactly at the allowance.
      - no test, since the variant map is not used; the plain map's
        one-to-one property is derived in the specification, section
        Memories
+
+Review of the release 1.2 change
+--------------------------------
+
+The 1 GHz grade, with ``core_clk`` at 1.000 ns, ``ctl_clk`` at 2.000 ns and
+the function, cycle behaviour, ports, pins, outline and macros of release
+1.1, was reviewed against the requirements and the plan. Nothing was run, and
+every figure was worked by hand. S1 to S4 are its findings, one serious and
+three minor. The last column names the check that covers each, and no
+sign-off run at 1 GHz has been recorded yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The plan left a stream or verdict port 530 ps of the 1,000 ps cycle
+       and an SNI port 410 ps, without the 35 ps setup uncertainty and
+       without saying where a budget counts from. Sign-off counts it from
+       the mean clock arrival at the registers, so an SNI port keeps
+       1,000 - 590 - 35 = 375 ps, less the port register's offset from that
+       mean and the 5% derate. The path from ``sni_tready`` into the
+       descriptor count, +69.5 ps at 850 MHz in release 1.0 (run records
+       Sign-off for release 1.0 and Release 1.0), is then about 107 ps
+       short.
+     - serious
+     - The specification gives 495 ps for a stream or verdict port and
+       375 ps for an SNI port, counted from the mean arrival (Spicebush-HRE
+       specification, section Port budgets). Port registers must stand at
+       their pins, close to the mean arrival. The ``sni_tready`` path needs a
+       register slice, or must only select between values computed a cycle
+       ahead, without a cycle that the bench would see. That RTL change has
+       not been made yet.
+     -
+       - sign-off's slack check at 1 GHz, port items
+       - sign-off's clocks check of the registers on port paths, held
+         within 5% of the period of the mean arrival
+   * - S2
+     - Release 1.1 gave 1.79% static drop on VSS at 850 MHz (run record
+       Release 1.1). At the macro power of the 1 GHz grade it scales to
+       1.79 x 1000 / 850 = 2.11% against the limit of 2%, before the added
+       leakage of LVT and SLVT cells.
+     - minor
+     - The macros are planned at 3.53 mW for each 256x256 macro and 1.18 mW
+       for each other, all active. The M8 and M9 straps, which carry no
+       signals, widen from 1.6 um to 2.0 um, the widest that the technology
+       allows there, in the same outline and with the same feed-point pitch
+       (Spicebush-HRE specification, section Power grid).
+     - sign-off's ir check at 1 GHz, with the macro power of 3.53 mW and
+       1.18 mW
+   * - S3
+     - The ECO's slack was given twice, from two timers. Its path had
+       +31.0 ps in the flow's routed timing and the ECO revision's worst
+       path +51.7 ps in sign-off (run record Release 1.1). At 1 GHz these
+       are 145.5 and 124.8 ps short, and a budget from the better one would
+       fall 21 ps short.
+     - minor
+     - The worse figure is budgeted. The length compare need not stay in
+       M2, because the recorded length changes only when a context opens
+       or restarts. M1 can compare the record's length with the held length
+       and with the length of the record ahead of it, and M2 then only
+       selects. The ECO is rerun on the new routed base within its own
+       limits (at most 400 cells, with macros, clock tree, pins and ports
+       frozen).
+     - sign-off of the ECO revision at 1 GHz, with the routed netlist's
+       proof against the patched RTL and the refusal of its broken copy
+   * - S4
+     - The control domain loses 2,352.9 - 2,000 = 352.9 ps on every
+       ``ctl_clk`` path and AXI4-Lite port path, twice the core's 176.5 ps.
+       A combinational path from a ``csr_`` input to a ``csr_`` output would
+       need 1,060 + 1,060 + 35 = 2,155 ps of the 2,000 ps. The register slave
+       drives its outputs from flops, so that case does not arise, but every
+       control path must be ranked by its slack less 352.9 ps.
+     - minor
+     - The specification gives both losses, and control paths are ranked
+       by them (Spicebush-HRE specification, section Against release 1.1).
+     - sign-off's slack check at 1 GHz in func mode
 
 Cases of the post-freeze review that held
 -----------------------------------------
