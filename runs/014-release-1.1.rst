@@ -117,7 +117,9 @@ patch itself applied unchanged. Three things had to change on the new base:
   or three inputs, double strength after the first, with the late phase
   term in the last two stages: +31.0 ps.
 
-The ECO adds 121 cells and moves 2 pins, against a limit of 400 cells.
+The ECO adds 121 cells, against a limit of 400 cells, and reconnects two
+cell inputs of the verdict logic to the new class bit. These are inputs of
+placed cells, not ports or block pins.
 Setup after routing is +31.0 ps and hold +10.6 ps at FF, on the path from
 ``u_range_merge.m1_key[31]`` through the new class bit to
 ``u_range_merge.source_stop[1]``. In this run the routed netlist was proved
