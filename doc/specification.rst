@@ -1073,9 +1073,9 @@ its rail cross. The limit is 2% per rail, 14 mV of the 0.7 V typical supply,
 from the bump to the cells.
 
 At 1 GHz the macros are taken at 3.53 mW for each 256x256 macro and 1.18 mW
-for each other macro, all active. These are the requirements' planning
-figures of 3 mW and 1 mW at 850 MHz, scaled by 1000 / 850, and they add up
-to 16 x 3.53 + 4 x 1.18 = 61.2 mW, against 52 mW in release 1.1. The cells'
+for each other macro, all active. These are release 1.1's planning figures
+of 3 mW and 1 mW at 850 MHz, scaled by 1000 / 850, and they add up to
+16 x 3.53 + 4 x 1.18 = 61.2 mW, against 52 mW in release 1.1. The cells'
 power comes from the workload's activity at 1 GHz.
 
 Release 1.1 gave 1.63% on VDD and 1.79% on VSS at 850 MHz in sign-off's
@@ -1088,11 +1088,12 @@ mesh carries no signals, and it is widened first. Its straps go from 1.6 um
 to 2.0 um, the widest that the technology allows on those layers, since
 OpenROAD's pdngen stops with PDN-0107 on wider straps there.
 
-A hand estimate shows where the drop goes. Over a buffer macro the load was
-1.07 uW/um2 at 850 MHz, 3 mW over the macro's 33.25 x 84.0 um. At 1 GHz it
-is 1.07 x 3.53 / 3 = 1.26 uW/um2, 1.80 uA/um2 at 0.7 V. The sheet
-resistances are taken from the platform's RC settings (M5 0.46, M6 0.38, M7
-0.40 ohm per square, and M8 and M9 assumed no better than M7). Each bump
+A hand estimate shows where the drop goes. Over a buffer macro the load in
+release 1.1 was 1.07 uW/um2 at 850 MHz, 3 mW over the macro's
+33.25 x 84.0 um. At 1 GHz it is 1.07 x 3.53 / 3 = 1.26 uW/um2, 1.80 uA/um2
+at 0.7 V. The sheet resistances are taken from the platform's RC settings
+(M5 0.46, M6 0.38, M7 0.40 ohm per square, and M8 and M9 assumed no better
+than M7). Each bump
 feeds 50 x 50 um, 4.50 mA at this load. Each of its four arms on M8 and M9
 carries a quarter, 1.12 mA, drawn off evenly along 25 um of 2.0 um strap,
 whose resistance is 0.40 x 25 / 2.0 = 5.0 ohm, and drops half of the
