@@ -981,9 +981,9 @@ slack move to a faster flavour, SLVT included, and cells with slack to spare
 move to a slower one, which saves leakage. Faster cells shorten the hold
 paths too, and the step then repairs hold at the slow and fast corners. The
 repairs after this step use no SLVT, and the SLVT share stays as the step
-left it. The specification's limit is 25% of cells in SLVT, for the chip's
-leakage budget, and the step stops with an error when its share passes 20%,
-which keeps room under that limit.
+left it. SLVT is limited to 25% of cells, for the chip's leakage budget,
+and the step stops with an error when its share passes 20%, which keeps
+room under that limit.
 
 The step is needed because RVT and LVT alone are not enough at 1 GHz. With
 them, the paths that repair left after the clock tree kept only about 16 ps
