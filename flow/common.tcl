@@ -75,6 +75,46 @@ proc read_constraints {{mode func}} {
   }
 }
 
+# Repair setup with the scan enable held at its functional value
+# Sign-off times the functional mode with scan_en at 0 and shift at 10 ns, so paths through
+# the scan enable's tree need nothing at 1 GHz. Left free, they drew setup repair, and the
+# threshold voltage step put 22% of the cells into SLVT for them.
+proc repair_setup {args} {
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  repair_timing -setup {*}$args
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+}
+
+# Put the repair cells that stand inside a fenced region into its group
+# Repair, hold and clock buffers join no group, so legalization would push those that
+# repair placed inside a fence out to its edge, where they crowd the rows and the routes
+# along it. At 1 GHz the repair of the placement left 744 such cells inside the fences.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] != 1} continue
+    foreach box [$region getBoundaries] {
+      lappend fences [list [lindex $groups 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    foreach fence $fences {
+      lassign $fence group llx lly urx ury
+      if {$x >= $llx && $x < $urx && $y >= $lly && $y < $ury} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "fences: $joined ungrouped cells joined the fence they stand in"
+}
+
 # Stop on a macro that is unplaced, off the grid, outside the core or overlapping another
 proc check_macros {} {
   set block [ord::get_db_block]

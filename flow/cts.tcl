@@ -175,10 +175,11 @@ report_clock_tree clock_tree_built
 
 # Repair slew and load, setup, then hold at both corners with a margin for routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Legalize the new cells
+join_fences
 detailed_placement
 check_placement -verbose
 global_connect

@@ -18,9 +18,21 @@ estimate_parasitics -global_routing
 report_clock_tree groute_before_repair
 report_stage_timing groute_before_repair {slow fast}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# Change only the cells of paths under the margin
+# Sizing every cell together for slack and area resized 14,085 cells of the first 1 GHz
+# layout here, most of them on paths that met.
+repair_setup -setup_margin $::env(SETUP_SLACK_MARGIN) -few_cells
+
+# Pad hold with the kit's delay cells as well as buffers
+# A thousand or more ends fall under the hold margin once the wires are routed, and their
+# padding takes over 2,000 cells. A delay cell gives more delay for its area than a buffer,
+# and it drives one nearby pin, so its weak output does no harm.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+join_fences
 detailed_placement
 check_placement -verbose
 global_connect

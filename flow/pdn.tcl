@@ -37,6 +37,13 @@ add_pdn_stripe -grid core -layer M8 -width $top_width -spacing [expr {$half - $t
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing [expr {$half - $top_width}] -pitch $pitch \
   -offset $top_offset
 
+# Add an M8 strap of each rail beside the other rail's bump row
+# The M7 straps then run at most about 15 um to an M8 strap of their rail instead of 25 um,
+# which was the largest part of the drop at the 1 GHz macro power. M8 carries no signals.
+set extra_offset [expr {$top_offset - $::env(PDN_M8_EXTRA_GAP)}]
+add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $pitch -offset $extra_offset -nets VDD
+add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $pitch -offset [expr {$extra_offset + $half}] -nets VSS
+
 # Vias between the layers
 # Cuts between M6 and M7 and between M8 and M9 are spread to the deck's spacing,
 # which pdngen's default via arrays break.
@@ -57,6 +64,10 @@ pdngen
 check_supplies 0
 
 # Record the feed points: one for each bump, where its rail's M8 and M9 straps cross
+# A bump row lies as far from the core's bottom as its rail's first M9 strap from the core's
+# left edge, modulo the bump pitch; the added M8 straps hold no bumps.
+set core [$block getCoreArea]
+set pitch_dbu [expr {round($pitch * $dbu)}]
 set points {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -73,8 +84,16 @@ foreach net_name {VDD VSS} {
       }
     }
   }
+  set columns [lsort -integer -unique $columns]
+  set column_phase [expr {([lindex $columns 0] - [$core xMin]) % $pitch_dbu}]
+  set bump_rows {}
   foreach y [lsort -integer -unique $rows] {
-    foreach x [lsort -integer -unique $columns] {
+    if {($y - [$core yMin]) % $pitch_dbu == $column_phase} {
+      lappend bump_rows $y
+    }
+  }
+  foreach y $bump_rows {
+    foreach x $columns {
       lappend points [list $net_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
   }

@@ -136,6 +136,7 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
+join_fences
 detailed_placement
 check_placement -verbose
 global_connect

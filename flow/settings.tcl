@@ -53,7 +53,8 @@ set ::env(PDN_M5_WIDTH) 0.216
 set ::env(PDN_M5_PITCH) 2.7
 set ::env(PDN_M6_PITCH) 2.7
 set ::env(PDN_M7_PITCH) 6.25
-set ::env(PDN_TOP_WIDTH) 3.2
+set ::env(PDN_TOP_WIDTH) 2.0
+set ::env(PDN_M8_EXTRA_GAP) 6.25
 
 # Scan
 set ::env(SCAN_CHAINS) 8
@@ -66,12 +67,17 @@ set ::env(SCAN_BAND) 2.7
 # Placement
 set ::env(BANK_PREFIX) u_bank
 set ::env(CHANNEL_REGION_DEPTH) 4.0
-set ::env(CHANNEL_REGION_REACH) 16.0
+# At 1 GHz the channel registers gather more repair and hold cells, and with a reach of
+# 16 um the rows along the region's band edge overflowed global routing by a track.
+set ::env(CHANNEL_REGION_REACH) 24.0
 set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
 set ::env(STRIP_MACROS) {1 6 9 14}
 set ::env(STRIP_HEIGHT) 15.0
 set ::env(STRIP_DENSITY) 30
-set ::env(PLACE_DENSITY) 0.50
+# The 1 GHz netlist and its repairs crowd the band more, and at 0.50 global routing was left
+# with one or two edges a track over capacity at the channel mouths and around the
+# range-merge fence; 0.45 routes with none and places with better slack.
+set ::env(PLACE_DENSITY) 0.45
 set ::env(MAX_FANOUT) 24
 
 # Clock tree
@@ -96,6 +102,7 @@ set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 10
 set ::env(SETUP_SLACK_MARGIN) 10
 set ::env(HOLD_SLACK_MARGIN) 15
+set ::env(HOLD_DELAY_CELLS) {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
 
 # Threshold voltage
 # SLVT goes to cells on paths under the margin after the clock tree. The bound stays under

@@ -32,20 +32,21 @@ proc report_flavours {stage} {
 # Report the cells' leakage at the fast corner, where it is highest, apart from the macros
 proc report_leakage {stage} {
   set file $::env(RESULTS_DIR)/reports/${stage}_power_fast.txt
-  report_power -corner fast > $file
+  report_power -corner fast -digits 6 > $file
   set stream [open $file]
-  set leakage [dict create]
+  set leakage 0.0
+  set groups 0
   while {[gets $stream line] >= 0} {
-    if {[regexp {^(Total|Macro)\s+\S+\s+\S+\s+(\S+)\s+\S+} $line -> group value]} {
-      dict set leakage $group $value
+    if {[regexp {^(Sequential|Combinational|Clock)\s+\S+\s+\S+\s+(\S+)\s+\S+} $line -> group value]} {
+      set leakage [expr {$leakage + $value}]
+      incr groups
     }
   }
   close $stream
-  if {![dict exists $leakage Total] || ![dict exists $leakage Macro]} {
-    error "vt: no leakage totals in $file"
+  if {$groups != 3} {
+    error "vt: $groups of the three cell groups in $file"
   }
-  puts [format "vt: %s cell leakage at FF %.1f uW" $stage \
-    [expr {([dict get $leakage Total] - [dict get $leakage Macro]) * 1e6}]]
+  puts [format "vt: %s cell leakage at FF %.2f uW" $stage [expr {$leakage * 1e6}]]
 }
 
 report_flavours before
@@ -60,7 +61,7 @@ unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 # leakage. Nothing else changes here: no sizing, buffering or moves.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -sequence vt_swap -setup_margin $::env(VT_SETUP_MARGIN)
+repair_setup -sequence vt_swap -setup_margin $::env(VT_SETUP_MARGIN)
 
 # Bar SLVT from every later repair, so that its share stays what this step set
 set_dont_use $::env(CLOCK_ONLY_CELLS)
@@ -71,6 +72,7 @@ if {$share > $::env(VT_SLVT_SHARE)} {
 
 # Repair hold at both corners, since faster cells shorten the hold paths too
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+join_fences
 detailed_placement
 check_placement -verbose
 global_connect
