@@ -4,12 +4,13 @@ Spicebush-HRE specification
 Spicebush-HRE takes DTLS records from the flow classifier, reassembles the
 fragmented ClientHello of up to 64 flows, and sends the server name of each
 finished message to the policy engine. It is hardened as one flat block,
-``hre``, in ASAP7 at 850 MHz, and the chip places four copies, one for each
-100 Gb/s pipe. What you see at the ports and registers, including the verdict
-codes and rules, the server name status and every register, is specified in
-Spicebush-HRE interface. This page is the plan behind it: the pipeline
-cycle by cycle, the floorplan, the clocks, the power grid, scan, and the
-protocol models of the context state and its pipelines.
+``hre``, in ASAP7 at 1 GHz (release 1.2), and the chip places four copies, one
+for each 100 Gb/s pipe. The same layout serves the 850 MHz part of release 1.1
+(section Against release 1.1). What you see at the ports and registers,
+including the verdict codes and rules, the server name status and every
+register, is specified in Spicebush-HRE interface. This page is the plan
+behind it: the pipeline cycle by cycle, the floorplan, the clocks, the power
+grid, scan, and the protocol models of the context state and its pipelines.
 
 Figures that rest on the SRAM models are estimates, because the fakeram
 macros of the kit have a typical view only (0.7 V, 25 C, 218 ps clock to
@@ -537,7 +538,7 @@ Modes
      - clocks
      - settings
    * - ``func``
-     - ``core_clk`` 1.176 ns, ``ctl_clk`` 2.352 ns, synchronous, rising
+     - ``core_clk`` 1.000 ns, ``ctl_clk`` 2.000 ns, synchronous, rising
        edges aligned
      - ``scan_en`` = 0, ``scan_mode`` = 0
    * - ``shift``
@@ -545,7 +546,7 @@ Modes
      - ``scan_en`` = 1, ``scan_mode`` = 1, eight chains
 
 The control-to-core and core-to-control paths are ordinary single-cycle paths
-of 1.176 ns and need no exception, because a control register holds its value
+of 1.000 ns and need no exception, because a control register holds its value
 for two core cycles and a CLEAR is turned into one core event.
 
 Floorplan
