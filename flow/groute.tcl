@@ -9,6 +9,16 @@ set_route_layers
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
+# Repair slew, load and fanout with the reset bypass free
+# The bypass drives the synchronous resets in scan shift only, so with scan_mode held at 0
+# its nets are constant and repair leaves them alone. On the first routed 1 GHz layout the
+# core reset's bypass reached five loads with a slew of 364 ps against 320 ps.
+proc repair_electrical {args} {
+  unset_case_analysis [get_ports scan_mode]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
 # Route globally
 global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -verbose \
   -congestion_report_file $reports/groute_congestion.rpt
@@ -17,7 +27,7 @@ global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -verbose \
 estimate_parasitics -global_routing
 report_clock_tree groute_before_repair
 report_stage_timing groute_before_repair {slow fast}
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_electrical -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Change only the cells of paths under the margin
 # Sizing every cell together for slack and area resized 14,085 cells of the first 1 GHz
@@ -31,7 +41,7 @@ repair_setup -setup_margin $::env(SETUP_SLACK_MARGIN) -few_cells
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_electrical -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 join_fences
 detailed_placement
 check_placement -verbose
