@@ -40,24 +40,25 @@ eco-synth: $(ECO_NETLIST)
 $(ECO_NETLIST): $(ECO_RTL_FILES) FORCE
 	$(MAKE) ECO_REVISION=1 BUILD=$(ECO_BUILD) 'RTL_FILES=$(ECO_RTL_FILES)' synth
 
-# The change on the routed base layout, then fill, the final views and the GDS
+# The change on the routed base layout, with the new flops in the base's scan chains, then
+# fill, the final views and the GDS
 eco-layout: $(ECO_FINAL)
 $(ECO_STAMPS)/eco.hash: private HASH_EXTRA = $(PNR_VERSION) $(ECO_LAYOUT_ENV)
-$(ECO_STAMPS)/eco.hash: $(BUILD)/final.odb $(SDC_FILES) flow/eco.tcl $(LAYOUT_COMMON) $(TREE_INPUTS) FORCE
+$(ECO_STAMPS)/eco.hash: $(BUILD)/final.odb $(BUILD)/scan_chains.txt $(SDC_FILES) flow/eco.tcl $(LAYOUT_COMMON) \
+  $(TREE_INPUTS) FORCE
 	$(update_hash)
-$(ECO_BUILD)/droute.odb $(ECO_BUILD)/droute.def &: $(ECO_STAMPS)/eco.hash
+$(ECO_BUILD)/droute.odb $(ECO_BUILD)/droute.def $(ECO_BUILD)/scan_chains.txt &: $(ECO_STAMPS)/eco.hash
 	$(call need_tool,$(PNR_VERSION),the router)
 	ln -sfn $(abspath $(BUILD)/final.odb) $(ECO_BUILD)/base.odb
-	$(ECO_LAYOUT_ENV) $(PNR) -log $(ECO_BUILD)/eco.log flow/eco.tcl
+	BASE_SCAN_CHAINS=$(BUILD)/scan_chains.txt $(ECO_LAYOUT_ENV) $(PNR) -log $(ECO_BUILD)/eco.log flow/eco.tcl
 $(ECO_STAMPS)/finish.hash: private HASH_EXTRA = $(PNR_VERSION)
 $(ECO_STAMPS)/finish.hash: $(ECO_BUILD)/droute.odb $(SDC_FILES) flow/finish.tcl flow/report_shift.tcl \
   $(LAYOUT_COMMON) $(TREE_INPUTS) FORCE
 	$(update_hash)
-$(ECO_FINAL) $(ECO_BUILD)/scan_chains.txt &: $(ECO_STAMPS)/finish.hash $(BUILD)/scan_chains.txt
+$(ECO_FINAL) &: $(ECO_STAMPS)/finish.hash
 	$(call need_tool,$(PNR_VERSION),the router)
 	$(ECO_LAYOUT_ENV) $(PNR) -log $(ECO_BUILD)/finish.log flow/finish.tcl
 	REPORT_STAGE=final $(ECO_LAYOUT_ENV) $(PNR) -log $(ECO_BUILD)/final_shift.log flow/report_shift.tcl
-	cp $(BUILD)/scan_chains.txt $(ECO_BUILD)/scan_chains.txt
 
 eco-gds: $(ECO_BUILD)/final.gds
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/stream_gds.py

@@ -10,22 +10,23 @@ set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
-# Index the range-merge registers by their RTL names
+# Index the registers of the header and range-merge units by their RTL names
 set registers [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^(u_range_merge\.[a-z0-9_]+(\[[0-9]+\])?)\$} $name -> register]} {
+  if {[regexp {^((u_header|u_range_merge)\.[a-z0-9_]+(\[[0-9]+\])?)\$} $name -> register]} {
     dict set registers $register $inst
   }
 }
-puts "eco: [dict size $registers] range-merge registers in the base layout"
+puts "eco: [dict size $registers] header and range-merge registers in the base layout"
 
-# Give a register's output net and whether it carries the complement
-proc register_output {register} {
-  if {![dict exists $::registers u_range_merge.$register]} {
+# Give a register's output as a signal: a net, whether it carries the complement, and the
+# cell to place its loads beside
+proc register_signal {register} {
+  if {![dict exists $::registers $register]} {
     error "eco: register $register is not in the base layout"
   }
-  set inst [dict get $::registers u_range_merge.$register]
+  set inst [dict get $::registers $register]
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {$pin in {Q QN}} {
@@ -35,10 +36,25 @@ proc register_output {register} {
   error "eco: register $register has no Q or QN pin"
 }
 
-# Add a cell of the ECO's flavour, driving a new net named after it
+# Give a read data bit of a state macro as a signal
+proc macro_signal {macro bit} {
+  set inst [$::block findInst $macro]
+  if {$inst eq "NULL"} {
+    error "eco: macro $macro is not in the base layout"
+  }
+  set iterm [$inst findITerm "rd_out\[$bit\]"]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: $macro/rd_out\[$bit\] has no net"
+  }
+  return [list [$iterm getNet] 0 ""]
+}
+
+# Add a cell of the ECO's flavour driving a new net, and give that net. With an anchor
+# the cell is placed beside it, else among the cells that it connects to.
 set added {}
 set touched {}
-proc add_cell {type name inputs} {
+set anchors [dict create]
+proc add_cell {type name inputs {anchor ""}} {
   set master [[ord::get_db] findMaster ${type}_ASAP7_75t_$::env(ECO_FLAVOR)]
   if {$master eq "NULL"} {
     error "eco: no cell $type"
@@ -52,66 +68,56 @@ proc add_cell {type name inputs} {
   [$inst findITerm Y] connect $net
   lappend ::added $inst
   lappend ::touched $net
+  if {$anchor ne ""} {
+    dict set ::anchors $inst $anchor
+  }
   return $net
 }
 
-# Compare two register bits: high when they are equal, or when they differ for sense
-# "differ". The cell is placed beside the first register. With "buffered", it is placed
-# beside the second instead, and the first register drives it through a buffer of its own,
-# since the two registers lie far apart and the registers are weak.
-set anchors [dict create]
-proc compare_bits {name first second {sense equal} {reach near}} {
-  lassign [register_output $first] first_net first_inverted first_register
-  lassign [register_output $second] second_net second_inverted second_register
-  set equal_cell [expr {$first_inverted == $second_inverted ? "XNOR2x1" : "XOR2x1"}]
-  set differ_cell [expr {$first_inverted == $second_inverted ? "XOR2x1" : "XNOR2x1"}]
+# Give a signal's true value or its complement as a net, with one shared inverter a net
+set inverters [dict create]
+proc inverted_net {signal {type INVx1}} {
+  lassign $signal net inverted anchor
+  if {![dict exists $::inverters $net]} {
+    dict set ::inverters $net [add_cell $type [regsub {^eco_} [$net getName] ""]_inverted [list A $net] $anchor]
+  }
+  return [dict get $::inverters $net]
+}
+proc true_net {signal} {
+  lassign $signal net inverted
+  return [expr {$inverted ? [inverted_net $signal] : $net}]
+}
+proc complement_net {signal} {
+  lassign $signal net inverted
+  return [expr {$inverted ? $net : [inverted_net $signal]}]
+}
+
+# Compare two bits; the signal is high when they are equal, or differ for sense "differ".
+# The compare cell is placed beside the anchor, where one input is a timed net.
+proc compare_bits {name first second {sense equal} {anchor ""}} {
+  set alike [expr {[lindex $first 1] == [lindex $second 1]}]
+  set equal_cell [expr {$alike ? "XNOR2x1" : "XOR2x1"}]
+  set differ_cell [expr {$alike ? "XOR2x1" : "XNOR2x1"}]
   set type [expr {$sense eq "equal" ? $equal_cell : $differ_cell}]
-  set anchor $first_register
-  if {$reach eq "buffered"} {
-    set first_net [add_cell BUFx4 ${name}_reach [list A $first_net]]
-    dict set ::anchors [[$first_net getFirstOutput] getInst] $first_register
-    set anchor $second_register
-  }
-  set net [add_cell $type $name [list A $first_net B $second_net]]
-  dict set ::anchors [[$net getFirstOutput] getInst] $anchor
-  return $net
+  return [list [add_cell $type $name [list A [lindex $first 0] B [lindex $second 0]] $anchor] 0 ""]
 }
 
-# Reduce nets four at a time with AND or OR cells until no more than a few are left
-proc reduce {function name nets {left 1}} {
-  set cells [dict get {and {2 AND2x2 3 AND3x1 4 AND4x1} or {2 OR2x2 3 OR3x2 4 OR4x2}} $function]
-  set level 0
-  while {[llength $nets] > $left} {
-    set next {}
-    for {set i 0} {$i < [llength $nets]} {incr i 4} {
-      set group [lrange $nets $i [expr {$i + 3}]]
-      if {[llength $group] == 1} {
-        lappend next $group
-        continue
-      }
-      set inputs {}
-      foreach pin {A B C D} net $group {
-        if {$net ne ""} {
-          lappend inputs $pin $net
-        }
-      }
-      lappend next [add_cell [dict get $cells [llength $group]] ${name}_${level}_[expr {$i / 4}] $inputs]
+# AND or OR signals of one sense in alternating NAND and NOR stages of two or three inputs,
+# down to one signal or to the number asked for, which are then given as a list
+proc reduce {function name signals {strength 1} {left 1}} {
+  set inverted [lindex $signals 0 1]
+  foreach signal $signals {
+    if {[lindex $signal 1] != $inverted} {
+      error "eco: $name mixes senses"
     }
-    set nets $next
-    incr level
   }
-  return $nets
-}
-
-# OR nets in alternating NOR and NAND stages of two or three inputs, faster than OR4 cells,
-# until no more than a few are left; give them and whether they are inverted. Stages after
-# the first drive the longer wires between the compare cells, so they are of double strength,
-# as is the first stage where its inputs are such stages.
-proc reduce_fast {name nets {left 1} {strength 1}} {
-  set inverted 0
+  set nets {}
+  foreach signal $signals {
+    lappend nets [lindex $signal 0]
+  }
+  set cell [expr {($function eq "and") != $inverted ? "NAND" : "NOR"}]
   set level 0
   while {[llength $nets] > $left} {
-    set function [expr {$inverted ? "NAND" : "NOR"}]
     set groups [expr {([llength $nets] + 2) / 3}]
     set pairs [expr {3 * $groups - [llength $nets]}]
     set next {}
@@ -124,90 +130,214 @@ proc reduce_fast {name nets {left 1} {strength 1}} {
           lappend inputs $pin $net
         }
       }
-      lappend next [add_cell ${function}${size}x[expr {$level ? 2 : $strength}] ${name}_${level}_$group $inputs]
+      set drive [expr {$groups == 1 ? $strength : 1}]
+      lappend next [add_cell ${cell}${size}x$drive ${name}_${level}_$group $inputs]
       incr first $size
     }
     set nets $next
+    set cell [expr {$cell eq "NAND" ? "NOR" : "NAND"}]
     set inverted [expr {!$inverted}]
     incr level
   }
-  return [list $nets $inverted]
+  if {$left > 1} {
+    set partials {}
+    foreach net $nets {
+      lappend partials [list $net $inverted ""]
+    }
+    return $partials
+  }
+  return [list [lindex $nets 0] $inverted ""]
+}
+
+# Give the signal of the opposite value, on the same net
+proc negate {signal} {
+  lassign $signal net inverted anchor
+  return [list $net [expr {!$inverted}] $anchor]
+}
+
+# Give a signal in the sense asked for
+proc with_sense {signal inverted} {
+  if {[lindex $signal 1] == $inverted} {
+    return $signal
+  }
+  return [list [expr {$inverted ? [complement_net $signal] : [true_net $signal]}] $inverted [lindex $signal 2]]
 }
 
 # Take the fillers out, so that the added cells find room
 remove_fillers
 global_route -start_incremental
 
-# Another message: the fragment's epoch or sequence differs from the loaded state's. The
-# state registers are loaded heavily, so they drive the compare cells beside them.
-set key_bits {}
-for {set bit 0} {$bit < 32} {incr bit} {
-  set state [expr {$bit < 16 ? "source_sequence\[$bit\]" : "source_epoch\[[expr {$bit - 16}]\]"}]
-  lappend key_bits [compare_bits key_differs_$bit "m1_key\[$bit\]" $state differ buffered]
+# M1: the header's fields reach the compares through a buffer beside each register, since
+# the compares lie far off in the range-merge unit and the message length also feeds the
+# header checks of M1
+proc header_buffer {name register} {
+  set header [register_signal $register]
+  return [list [add_cell BUFx2 $name [list A [lindex $header 0]] [lindex $header 2]] [lindex $header 1] ""]
 }
-
-# Same message length as recorded. This term arrives last, so its final stage is one NOR.
-set differ_bits {}
+set header_length {}
+set header_key {}
 for {set bit 0} {$bit < 12} {incr bit} {
-  lappend differ_bits [compare_bits length_differs_$bit "m1_msg_len\[$bit\]" "source_length\[$bit\]" differ buffered]
+  lappend header_length [header_buffer header_length_$bit "u_header.hdr_msg_len\[$bit\]"]
 }
-set length_groups [reduce or length_differs $differ_bits 3]
-set same_length [add_cell NOR3x1 same_length [list A [lindex $length_groups 0] B [lindex $length_groups 1] \
-  C [lindex $length_groups 2]]]
+for {set bit 0} {$bit < 32} {incr bit} {
+  set field [expr {$bit < 16 ? "sequence\[$bit\]" : "epoch\[[expr {$bit - 16}]\]"}]
+  lappend header_key [header_buffer header_key_$bit u_header.hdr_$field]
+}
 
-# The context is assembling on entry to M2: not released, no open of the first record,
-# and the forwarded or looked-up phase is assembling
-proc phase_assembling {name register} {
-  lassign [register_output "${register}\[0\]"] low low_inverted
-  lassign [register_output "${register}\[1\]"] high high_inverted
-  if {!$low_inverted || !$high_inverted} {
-    error "eco: expected complement outputs on $register"
+# M1: compare the record's message with that of the record ahead, whose key feeds the M2
+# compares, so each key compare sits beside the record ahead's register
+set key_same {}
+set length_same {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  set ahead [register_signal "u_range_merge.m1_key\[$bit\]"]
+  lappend key_same [compare_bits ahead_key_$bit [lindex $header_key $bit] $ahead equal [lindex $ahead 2]]
+}
+for {set bit 0} {$bit < 12} {incr bit} {
+  lappend length_same [compare_bits ahead_length_$bit [lindex $header_length $bit] \
+    [register_signal "u_range_merge.m1_msg_len\[$bit\]"] equal]
+}
+set wrong_ahead [concat [reduce and ahead_key_same $key_same 1 4] \
+  [list [negate [reduce and ahead_length_same $length_same]]]]
+
+# M1: the record follows the record ahead of its context, as the forwarding does: the context
+# matches that record's, which is valid or a cut that drops its context. Each context compare
+# stops at two partial matches, which the selects below take directly.
+proc context_same {name register} {
+  set differs {}
+  for {set bit 0} {$bit < 6} {incr bit} {
+    lappend differs [compare_bits ${name}_$bit [register_signal "u_range_merge.$register\[$bit\]"] \
+      [register_signal "u_header.hdr_ctx\[$bit\]"] differ]
   }
-  set high_true [add_cell INVx1 ${name}_high [list A $high]]
-  return [add_cell NOR2x1 $name [list A $low B $high_true]]
+  set partials {}
+  foreach half [list [lrange $differs 0 2] [lrange $differs 3 5]] index {0 1} {
+    lappend partials [add_cell NOR3x1 ${name}_same_$index [list A [lindex $half 0 0] B [lindex $half 1 0] \
+      C [lindex $half 2 0]]]
+  }
+  return $partials
 }
-set update_assembling [phase_assembling update_assembling update_phase]
-set lookup_assembling [phase_assembling lookup_assembling m1_phase]
-lassign [register_output m1_forward] forward_complement forward_inverted
-lassign [register_output m1_released] released_complement released_inverted
-lassign [register_output m1_first] first_complement first_inverted
-lassign [register_output m1_open] open_complement open_inverted
-if {!($forward_inverted && $released_inverted && $first_inverted && $open_inverted)} {
-  error "eco: expected complement outputs on the phase registers"
-}
-set forward [add_cell INVx1 forward [list A $forward_complement]]
-set phase_assembling [add_cell AO22x1 phase_assembling \
-  [list A1 $forward A2 $update_assembling B1 $forward_complement B2 $lookup_assembling]]
-set no_open [add_cell OR2x2 no_open [list A $first_complement B $open_complement]]
-set not_assembling [add_cell NAND3x1 not_assembling \
-  [list A $released_complement B $no_open C $phase_assembling]]
+lassign [context_same ahead_context m1_ctx] ahead_low ahead_high
+set valid [register_signal u_range_merge.m1_valid]
+set token [register_signal u_range_merge.m1_token]
+set code_high [register_signal "u_range_merge.last_code\[2\]"]
+set code_pair [compare_bits code_pair [register_signal "u_range_merge.last_code\[1\]"] \
+  [register_signal "u_range_merge.last_code\[0\]"] equal]
+set cut_drop [reduce and cut_drop [list [with_sense $token 0] [with_sense [negate $code_high] 0] $code_pair]]
+set ahead_live [true_net [reduce or ahead_live [list [with_sense $valid 1] [with_sense $cut_drop 1]]]]
+set forward [list [add_cell NAND3x1 forward_not [list A $ahead_low B $ahead_high C $ahead_live]] 1 ""]
 
-# Turn a fragment malformed. Class bit 0 rises when the class is a fragment (bit 1 low)
-# and every term above holds. The new net carries its complement, as the register's
-# own output does: it is low where bit 0 is set, or where bit 1 is low, the key is the
-# same, the context is assembling and the length differs.
-lassign [register_output "m1_class\[0\]"] class_low class_low_inverted class_low_register
-lassign [register_output "m1_class\[1\]"] class_high class_high_inverted
-if {!$class_low_inverted || !$class_high_inverted} {
-  error "eco: expected complement outputs on the class register"
-}
-set class_high_true [add_cell INVx1 class_high [list A $class_high]]
-# The phase term arrives last, so it joins the key's four partial terms in the final two stages
-lassign [reduce_fast key_differs $key_bits 4] key_groups key_inverted
-lassign [reduce_fast kept [concat $key_groups [list $not_assembling $class_high_true]] 1 2] kept kept_inverted
-if {$key_inverted || $kept_inverted} {
-  error "eco: the key terms reduce to the wrong sense"
-}
-set kept [lindex $kept 0]
+# M1: select the state held for the record as the source mux does, but for the result of the
+# record ahead: the held source when the record follows in its packet or chains to the record
+# ahead, else the kept state of its context, else the state macros' read data
+set chain_broken [add_cell NAND3x2 chain_broken [list A $ahead_low B $ahead_high C [true_net $valid]]]
+lassign [context_same state_context state_ctx] state_low state_high
+set state_broken [add_cell NAND3x2 state_broken [list A $state_low B $state_high \
+  C [true_net [register_signal u_range_merge.state_held]]]]
+set chain [inverted_net [list $chain_broken 0 ""] INVx2]
+set first [register_signal u_header.hdr_first]
+set later_far [add_cell BUFx4 later_far [list A [complement_net $first]] [lindex $first 2]]
+set first_far [add_cell INVx3 first_far [list A [complement_net $first]] [lindex $first 2]]
+set select_source [add_cell NAND2x2 select_source [list A $chain_broken B $first_far]]
+set select_state [add_cell NOR3x2 select_state [list A $chain B $later_far C $state_broken]]
+set select_any [add_cell NAND3x2 select_any [list A $chain_broken B $first_far C $state_broken]]
 
-# Move the verdict logic to the new class bit. The register's scan successor and the
-# logic of its own next state, hold buffers included, stay on the register's output.
+# M1: compare the record's message with the held state. Each held bit comes from an AOI22
+# beside the held source, whose loads are timed in M2, and an OA21 that takes the macro bit
+# when neither register is selected.
+proc held_bit {name source state macro} {
+  set registers [add_cell AOI22x1 ${name}_registers [list A1 $::select_source A2 [complement_net $source] \
+    B1 $::select_state B2 [complement_net $state]] [lindex $source 2]]
+  set net [add_cell OA21x2 $name [list A1 $::select_any A2 [true_net $macro] B $registers]]
+  return [list $net 0 [[$net getFirstOutput] getInst]]
+}
+set key_same {}
+set length_same {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  set field [expr {$bit < 16 ? "sequence\[$bit\]" : "epoch\[[expr {$bit - 16}]\]"}]
+  set macro [expr {$bit < 16 ? [macro_signal u_range_merge.u_sequence_ram.u_ram $bit] : \
+    [macro_signal u_range_merge.u_key_ram.u_ram [expr {$bit - 16}]]}]
+  set held [held_bit held_key_$bit [register_signal u_range_merge.source_$field] \
+    [register_signal u_range_merge.state_$field] $macro]
+  lappend key_same [compare_bits held_key_same_$bit [lindex $header_key $bit] $held equal [lindex $held 2]]
+}
+for {set bit 0} {$bit < 12} {incr bit} {
+  set held [held_bit held_length_$bit [register_signal "u_range_merge.source_length\[$bit\]"] \
+    [register_signal "u_range_merge.state_length\[$bit\]"] \
+    [macro_signal u_range_merge.u_key_ram.u_ram [expr {$bit + 16}]]]
+  lappend length_same [compare_bits held_length_same_$bit [lindex $header_length $bit] $held equal \
+    [lindex $held 2]]
+}
+set wrong_held [concat [reduce and held_key_same $key_same 1 4] \
+  [list [negate [reduce and held_length_same $length_same]]]]
+
+# Register the compares apart for a forwarded and a looked-up record, leaving out the first
+# record of an opening packet, in scan flops named as synthesis names the RTL's registers
+set compared [list [add_cell OR2x2 compared [list A [complement_net $first] \
+  B [complement_net [register_signal u_header.hdr_open]]]] 0 ""]
+proc add_flop {register terms} {
+  set inverted [lindex $terms end 1]
+  set uniform {}
+  foreach term $terms {
+    lappend uniform [with_sense $term $inverted]
+  }
+  set data [true_net [reduce and ${register}_data $uniform]]
+  set master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$::env(ECO_FLAVOR)]
+  set inst [odb::dbInst_create $::block $master "u_range_merge.$register\$_DFF_P_"]
+  set output [odb::dbNet_create $::block eco_${register}_qn]
+  [$inst findITerm D] connect $data
+  [$inst findITerm QN] connect $output
+  lappend ::added $inst
+  lappend ::touched $data $output
+  lappend ::flops $inst
+  return [list $output 1 $inst]
+}
+set flops {}
+set ahead [add_flop m1_wrong_length_ahead [concat [list $compared $forward] $wrong_ahead]]
+set forwarded [add_flop m1_wrong_length_forward [concat [list $compared $forward] $wrong_held]]
+set looked_up [add_flop m1_wrong_length_lookup [concat [list $compared [negate $forward]] $wrong_held]]
+
+# M2: the class bit turns malformed when the compare picked by the phase's low bits holds and
+# neither the phase's high bit, a release nor the class rules it out. Every term comes from
+# registers; the record ahead's store selects last, since its register lies farthest away.
+set forward_register [register_signal u_range_merge.m1_forward]
+set store [register_signal u_range_merge.m2_store]
+set update_low [register_signal "u_range_merge.update_phase\[0\]"]
+set update_high [register_signal "u_range_merge.update_phase\[1\]"]
+set lookup_low [register_signal "u_range_merge.m1_phase\[0\]"]
+set lookup_high [register_signal "u_range_merge.m1_phase\[1\]"]
+set released [register_signal u_range_merge.m1_released]
+set class_low [register_signal "u_range_merge.m1_class\[0\]"]
+set class_high [register_signal "u_range_merge.m1_class\[1\]"]
+
+# Another length after the record ahead stored, and after it stored nothing
+set after_store [add_cell OAI22x1 after_store [list A1 [complement_net $update_low] A2 [complement_net $ahead] \
+  B1 [complement_net $lookup_low] B2 [complement_net $looked_up]]]
+set after_none [add_cell OAI22x1 after_none [list A1 [complement_net $update_low] A2 [complement_net $forwarded] \
+  B1 [complement_net $lookup_low] B2 [complement_net $looked_up]]]
+
+# Drive both senses of the store from beside its register, then select
+set store_far [add_cell BUFx4 store_far [list A [complement_net $store]] [lindex $store 2]]
+set store_far_inverted [add_cell INVx3 store_far_inverted [list A [complement_net $store]] [lindex $store 2]]
+set length_kept [add_cell AOI22x1 length_kept [list A1 $store_far_inverted A2 $after_store \
+  B1 $store_far B2 $after_none]]
+
+# Skipped, released, or a high bit in the phase that M2 takes
+set phase_high_clear [add_cell AO22x1 phase_high_clear [list A1 [true_net $forward_register] \
+  A2 [complement_net $update_high] B1 [complement_net $forward_register] B2 [complement_net $lookup_high]]]
+set exempt [add_cell NAND3x2 exempt [list A [complement_net $class_high] B [complement_net $released] \
+  C $phase_high_clear]]
+
+# Move the verdict logic to the new class bit. The register's scan successor and the logic
+# of its own next state, hold buffers included, stay on the register's output.
+lassign $class_low class_low_net class_low_inverted class_register
+if {!$class_low_inverted} {
+  error "eco: expected a complement output on the class register"
+}
 proc sequential {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}]
 }
 set own_cone [dict create]
-set frontier [list [[$class_low_register findITerm D] getNet]]
+set frontier [list [[$class_register findITerm D] getNet]]
 while {[llength $frontier]} {
   set net [lindex $frontier end]
   set frontier [lrange $frontier 0 end-1]
@@ -229,7 +359,7 @@ proc own_cell_alone {inst} {
     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
     foreach load [[$output getNet] getITerms] {
       set other [$load getInst]
-      if {$other ne $inst && $other ne $::class_low_register && ![dict exists $::own_cone $other]} {
+      if {$other ne $inst && $other ne $::class_register && ![dict exists $::own_cone $other]} {
         error "eco: [$inst getName] feeds both the class register and [$other getName]"
       }
     }
@@ -249,37 +379,17 @@ proc feeds_scan {inst} {
   return 0
 }
 
-# Follow a repair buffer or inverter that passes the class bit on to other logic alone, so
-# that the new bit takes its loads directly and its delay leaves the path
-proc passes_on {inst} {
-  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-    return 0
-  }
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    return 0
-  }
-  foreach load [[$output getNet] getITerms] {
-    set other [$load getInst]
-    if {$other ne $inst && ([dict exists $::own_cone $other] || $other eq $::class_low_register)} {
-      return 0
-    }
-  }
-  return 1
-}
-
 set moved 0
-set bypassed {}
 set class_now ""
 set class_now_true ""
-set pending [list [list $class_low 0]]
+set pending [list [list $class_low_net 0]]
 while {[llength $pending]} {
   lassign [lindex $pending 0] net inverted
   set pending [lrange $pending 1 end]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
-    if {![$iterm isInputSignal] || $inst eq $class_low_register || $pin eq "SI" || [lsearch -exact $added $inst] >= 0} {
+    if {![$iterm isInputSignal] || $inst eq $class_register || $pin eq "SI" || [lsearch -exact $added $inst] >= 0} {
       continue
     }
     if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ([dict exists $own_cone $inst] || [feeds_scan $inst])} {
@@ -294,14 +404,8 @@ while {[llength $pending]} {
       own_cell_alone $inst
       continue
     }
-    if {[passes_on $inst]} {
-      set flips [regexp {^INV} [[$inst getMaster] getName]]
-      lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ $flips}]]
-      lappend bypassed $inst
-      continue
-    }
     if {$class_now eq ""} {
-      set class_now [add_cell OA21x2 class_now [list A1 $kept A2 $same_length B $class_low]]
+      set class_now [add_cell OA21x2 class_now [list A1 $exempt A2 $length_kept B $class_low_net]]
     }
     set source $class_now
     if {$inverted} {
@@ -320,65 +424,240 @@ if {$moved == 0} {
   error "eco: no verdict logic found on the class register"
 }
 
-# Remove the bypassed repair cells, whose outputs now drive nothing
-foreach inst $bypassed {
-  set output [[$inst findITerm Y] getNet]
-  puts "eco: [$inst getName] removed, its loads moved to the new class bit"
-  odb::dbInst_destroy $inst
-  if {[llength [$output getITerms]] == 0} {
-    odb::dbNet_destroy $output
-  }
-}
 puts "eco: [dict size $own_cone] cells in the class register's own next state left in place"
-lappend touched $class_low
-puts "eco: [llength $added] cells added, $moved pins moved, [llength $bypassed] repair cells removed"
+lappend touched $class_low_net
 
-# Place each added cell at the middle of the cells that drive it, in the order they
-# were made, or beside its anchor register, then legalize them with every other cell locked
-foreach inst $added {
-  if {[dict exists $anchors $inst]} {
-    set location [[dict get $anchors $inst] getLocation]
-    $inst setLocation {*}$location
-    $inst setPlacementStatus PLACED
-    continue
-  }
+# Place each added cell beside its anchor, or at the middle of the placed cells that it shares
+# a net with, first in the order the cells were made and then twice more over all of them
+set placed [dict create]
+proc cell_middle {inst} {
   set x 0
   set y 0
   set count 0
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set box [[$driver getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr count
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} continue
+      if {[lsearch -exact $::added $neighbour] >= 0 && ![dict exists $::placed $neighbour]} continue
+      lassign [$other getAvgXY] found pin_x pin_y
+      if {!$found} continue
+      incr x $pin_x
+      incr y $pin_y
+      incr count
+    }
   }
-  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-  $inst setPlacementStatus PLACED
+  if {$count == 0} {
+    error "eco: [$inst getName] has no placed neighbour"
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
-# Let the added cells into the range-merge unit's fence, which keeps its room for them
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $added {
+    if {[dict exists $anchors $inst]} {
+      set location [[dict get $anchors $inst] getLocation]
+    } else {
+      set location [cell_middle $inst]
+    }
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    dict set placed $inst 1
+  }
+}
+
+# Give a clock net whose driver chain reaches core_clk through buffers and inverters alone
+proc ungated_core_clock {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "core_clk"}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# Read the base layout's scan chains
+set chains {}
+set stream [open $::env(BASE_SCAN_CHAINS)]
+while {[gets $stream line] >= 0} {
+  # Split rather than read the line as a list, which would drop the escapes in the names
+  set words [split $line " "]
+  if {[llength $words] == 3} {
+    lappend chains $words
+  }
+}
+close $stream
+
+# Put each flop on the clock leaf of the nearest range-merge register clocked by core_clk
+# without a gate, and into the scan chain right after that register, which must not end it
+proc chain_position {name} {
+  set index [lsearch -exact -index 2 $::chains $name]
+  if {$index < 0} {
+    return -1
+  }
+  lassign [lindex $::chains $index] chain
+  lassign [lindex $::chains [expr {$index + 1}]] next_chain next_kind
+  if {$next_chain ne $chain || $next_kind ne "flop"} {
+    return -1
+  }
+  return $index
+}
+proc join_leaf_and_chain {flop} {
+  lassign [$flop getLocation] x y
+  set best ""
+  foreach {register inst} $::registers {
+    if {![string match u_range_merge.* $register] || ![string match SDF* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$best ne "" && $distance >= $best_distance} continue
+    if {![ungated_core_clock [[$inst findITerm CLK] getNet]] || [chain_position [$inst getName]] < 0} continue
+    set best $inst
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    error "eco: no ungated range-merge register on a chain for [$flop getName]"
+  }
+  set clock [[$best findITerm CLK] getNet]
+  set enable [[$best findITerm SE] getNet]
+  [$flop findITerm CLK] connect $clock
+  [$flop findITerm SE] connect $enable
+
+  # Take the successor's scan input, and drive it from the new flop
+  set index [chain_position [$best getName]]
+  lassign [lindex $::chains $index] chain
+  set successor [$::block findInst [lindex $::chains [expr {$index + 1}] 2]]
+  set scan_in [$successor findITerm SI]
+  set scan_net [$scan_in getNet]
+  $scan_in disconnect
+  [$flop findITerm SI] connect $scan_net
+  $scan_in connect [[$flop findITerm QN] getNet]
+  set ::chains [linsert $::chains [expr {$index + 1}] [list $chain flop [$flop getName]]]
+  lappend ::scan_inputs [$flop findITerm SI] $scan_in
+  lappend ::touched $clock $enable $scan_net
+  puts [format "eco: %s on %s, chain %s after %s, %.1f um away" [$flop getName] [$clock getName] $chain \
+    [$best getName] [expr {$best_distance / 1000.0}]]
+}
+set scan_inputs {}
+foreach flop $flops {
+  join_leaf_and_chain $flop
+}
+
+# Write the chains with the new flops
+set stream [open $::env(RESULTS_DIR)/scan_chains.txt w]
+foreach line $chains {
+  puts $stream [join $line " "]
+}
+close $stream
+
+# Copy each select of the held state's bits for each group of its loads in order of x, beside
+# the group, rather than buffer it
+proc split_driver {net size} {
+  set driver [[$net getFirstOutput] getInst]
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set type [regsub {_ASAP7_75t_.*$} [[$driver getMaster] getName] ""]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set group 0
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set members [lrange $loads $first [expr {$first + $size - 1}]]
+    set inst $driver
+    if {$group > 0} {
+      set copy [add_cell $type [string range [$driver getName] 4 end]_$group $inputs]
+      set inst [[$copy getFirstOutput] getInst]
+    }
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign $member iterm load_x load_y
+      if {$group > 0} {
+        $iterm disconnect
+        $iterm connect $copy
+      }
+      incr x $load_x
+      incr y $load_y
+    }
+    $inst setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    incr group
+  }
+}
+split_driver $select_source 22
+split_driver $select_state 22
+split_driver $select_any 22
+
+# Let the added cells that lie in the range-merge unit's fence into its group, which keeps
+# room for them, then legalize them with every other cell locked
 set merge_group [$block findGroup merge_region]
 if {$merge_group eq "NULL"} {
   error "eco: the base layout has no range-merge fence"
 }
+set fence [lindex [[$merge_group getRegion] getBoundaries] 0]
 foreach inst $added {
-  $merge_group addInst $inst
-}
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  lassign [$inst getLocation] x y
+  if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+    $merge_group addInst $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+proc legalize {movable} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movable $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-check_placement -verbose
+legalize $added
 global_connect
+
+# Repair hold on the scan inputs that the new flops changed, with the placement's wires, by a
+# buffer beside the input for each round that misses the margin
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set hold_buffers 0
+foreach iterm $scan_inputs {
+  set inst [$iterm getInst]
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set slack [get_property [get_pins [$inst getName]/SI] slack_min]
+    if {$slack >= $::env(HOLD_SLACK_MARGIN)} break
+    set net [$iterm getNet]
+    set buffer [add_cell BUFx2 scan_hold_$hold_buffers [list A $net]]
+    $iterm disconnect
+    $iterm connect $buffer
+    set buffer_inst [[$buffer getFirstOutput] getInst]
+    $buffer_inst setLocation {*}[$inst getLocation]
+    $buffer_inst setPlacementStatus PLACED
+    incr hold_buffers
+    puts [format "eco: hold %.1f ps on %s/SI, buffer added" $slack [$inst getName]]
+    legalize [list $buffer_inst]
+  }
+}
+
+puts "eco: [llength $added] cells added, $moved pins moved, no cell removed"
 
 # Route the changed nets again
 set touched [lsort -unique $touched]
