@@ -9,7 +9,7 @@ ECO_PATCHES := eco/range_merge.patch
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
 ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
 ECO_FINAL := $(addprefix $(ECO_BUILD)/final.,odb def v spef)
-ECO_LAYOUT_ENV := RESULTS_DIR=$(ECO_BUILD) ECO_FLAVOR=L
+ECO_LAYOUT_ENV := RESULTS_DIR=$(ECO_BUILD) ECO_FLAVOR=L ECO_CLASS_FLAVOR=SL
 
 # The ECO revision's own make runs: the base rules in the ECO's folder, with its layout
 # taken as built, so that they never start the base flow there

@@ -49,13 +49,16 @@ proc macro_signal {macro bit} {
   return [list [$iterm getNet] 0 ""]
 }
 
-# Add a cell of the ECO's flavour driving a new net, and give that net. With an anchor
-# the cell is placed beside it, else among the cells that it connects to.
+# Add a cell of the ECO's flavour, or of the one given, driving a new net, and give that net.
+# With an anchor the cell is placed beside it, else among the cells that it connects to.
 set added {}
 set touched {}
 set anchors [dict create]
-proc add_cell {type name inputs {anchor ""}} {
-  set master [[ord::get_db] findMaster ${type}_ASAP7_75t_$::env(ECO_FLAVOR)]
+proc add_cell {type name inputs {anchor ""} {flavor ""}} {
+  if {$flavor eq ""} {
+    set flavor $::env(ECO_FLAVOR)
+  }
+  set master [[ord::get_db] findMaster ${type}_ASAP7_75t_$flavor]
   if {$master eq "NULL"} {
     error "eco: no cell $type"
   }
@@ -76,10 +79,11 @@ proc add_cell {type name inputs {anchor ""}} {
 
 # Give a signal's true value or its complement as a net, with one shared inverter a net
 set inverters [dict create]
-proc inverted_net {signal {type INVx1}} {
+proc inverted_net {signal {type INVx1} {flavor ""}} {
   lassign $signal net inverted anchor
   if {![dict exists $::inverters $net]} {
-    dict set ::inverters $net [add_cell $type [regsub {^eco_} [$net getName] ""]_inverted [list A $net] $anchor]
+    dict set ::inverters $net [add_cell $type [regsub {^eco_} [$net getName] ""]_inverted [list A $net] $anchor \
+      $flavor]
   }
   return [dict get $::inverters $net]
 }
@@ -184,8 +188,9 @@ for {set bit 0} {$bit < 32} {incr bit} {
   lappend header_key [header_buffer header_key_$bit u_header.hdr_$field]
 }
 
-# M1: compare the record's message with that of the record ahead, whose key feeds the M2
-# compares, so each key compare sits beside the record ahead's register
+# M1: compare the record's message with that of the record ahead. Each compare sits beside
+# the record ahead's register: its key feeds the M2 compares, and a short branch leaves the
+# length's routes as they were, where the column beside the range-list macro is full.
 set key_same {}
 set length_same {}
 for {set bit 0} {$bit < 32} {incr bit} {
@@ -193,8 +198,8 @@ for {set bit 0} {$bit < 32} {incr bit} {
   lappend key_same [compare_bits ahead_key_$bit [lindex $header_key $bit] $ahead equal [lindex $ahead 2]]
 }
 for {set bit 0} {$bit < 12} {incr bit} {
-  lappend length_same [compare_bits ahead_length_$bit [lindex $header_length $bit] \
-    [register_signal "u_range_merge.m1_msg_len\[$bit\]"] equal]
+  set ahead [register_signal "u_range_merge.m1_msg_len\[$bit\]"]
+  lappend length_same [compare_bits ahead_length_$bit [lindex $header_length $bit] $ahead equal [lindex $ahead 2]]
 }
 set wrong_ahead [concat [reduce and ahead_key_same $key_same 1 4] \
   [list [negate [reduce and ahead_length_same $length_same]]]]
@@ -270,10 +275,11 @@ set wrong_held [concat [reduce and held_key_same $key_same 1 4] \
   [list [negate [reduce and held_length_same $length_same]]]]
 
 # Register the compares apart for a forwarded and a looked-up record, leaving out the first
-# record of an opening packet, in scan flops named as synthesis names the RTL's registers
+# record of an opening packet, in scan flops named as synthesis names the RTL's registers.
+# The flops feed M2 beside the update register.
 set compared [list [add_cell OR2x2 compared [list A [complement_net $first] \
   B [complement_net [register_signal u_header.hdr_open]]]] 0 ""]
-proc add_flop {register terms} {
+proc add_flop {register terms anchor} {
   set inverted [lindex $terms end 1]
   set uniform {}
   foreach term $terms {
@@ -288,16 +294,21 @@ proc add_flop {register terms} {
   lappend ::added $inst
   lappend ::touched $data $output
   lappend ::flops $inst
+  dict set ::anchors $inst $anchor
   return [list $output 1 $inst]
 }
 set flops {}
-set ahead [add_flop m1_wrong_length_ahead [concat [list $compared $forward] $wrong_ahead]]
-set forwarded [add_flop m1_wrong_length_forward [concat [list $compared $forward] $wrong_held]]
-set looked_up [add_flop m1_wrong_length_lookup [concat [list $compared [negate $forward]] $wrong_held]]
+set update_register [lindex [register_signal "u_range_merge.update_phase\[0\]"] 2]
+set ahead [add_flop m1_wrong_length_ahead [concat [list $compared $forward] $wrong_ahead] $update_register]
+set forwarded [add_flop m1_wrong_length_forward [concat [list $compared $forward] $wrong_held] $update_register]
+set looked_up [add_flop m1_wrong_length_lookup [concat [list $compared [negate $forward]] $wrong_held] \
+  $update_register]
 
 # M2: the class bit turns malformed when the compare picked by the phase's low bits holds and
 # neither the phase's high bit, a release nor the class rules it out. Every term comes from
 # registers; the record ahead's store selects last, since its register lies farthest away.
+# Each gate is placed beside the register that it serves, the last ones beside the class
+# register, whose loads lie there.
 set forward_register [register_signal u_range_merge.m1_forward]
 set store [register_signal u_range_merge.m2_store]
 set update_low [register_signal "u_range_merge.update_phase\[0\]"]
@@ -308,23 +319,30 @@ set released [register_signal u_range_merge.m1_released]
 set class_low [register_signal "u_range_merge.m1_class\[0\]"]
 set class_high [register_signal "u_range_merge.m1_class\[1\]"]
 
-# Another length after the record ahead stored, and after it stored nothing
+# Another length after the record ahead stored, and after it stored nothing. These gates, to
+# the class bit's OA21, take their own flavour, since the class bit feeds the M2 loop.
+set fast $::env(ECO_CLASS_FLAVOR)
 set after_store [add_cell OAI22x1 after_store [list A1 [complement_net $update_low] A2 [complement_net $ahead] \
-  B1 [complement_net $lookup_low] B2 [complement_net $looked_up]]]
+  B1 [complement_net $lookup_low] B2 [complement_net $looked_up]] $update_register $fast]
 set after_none [add_cell OAI22x1 after_none [list A1 [complement_net $update_low] A2 [complement_net $forwarded] \
-  B1 [complement_net $lookup_low] B2 [complement_net $looked_up]]]
+  B1 [complement_net $lookup_low] B2 [complement_net $looked_up]] $update_register $fast]
 
 # Drive both senses of the store from beside its register, then select
-set store_far [add_cell BUFx4 store_far [list A [complement_net $store]] [lindex $store 2]]
-set store_far_inverted [add_cell INVx3 store_far_inverted [list A [complement_net $store]] [lindex $store 2]]
+set store_far [add_cell BUFx4 store_far [list A [complement_net $store]] [lindex $store 2] $fast]
+set store_far_inverted [add_cell INVx3 store_far_inverted [list A [complement_net $store]] [lindex $store 2] $fast]
 set length_kept [add_cell AOI22x1 length_kept [list A1 $store_far_inverted A2 $after_store \
-  B1 $store_far B2 $after_none]]
+  B1 $store_far B2 $after_none] [lindex $class_low 2] $fast]
 
-# Skipped, released, or a high bit in the phase that M2 takes
-set phase_high_clear [add_cell AO22x1 phase_high_clear [list A1 [true_net $forward_register] \
-  A2 [complement_net $update_high] B1 [complement_net $forward_register] B2 [complement_net $lookup_high]]]
-set exempt [add_cell NAND3x2 exempt [list A [complement_net $class_high] B [complement_net $released] \
-  C $phase_high_clear]]
+# Skipped, released, or a high bit in the phase that M2 takes: the looked-up phase and the
+# release are joined beside their registers, the forwarded phase beside the class register
+set forward_far [inverted_net $forward_register INVx2 $fast]
+set lookup_clear [add_cell OA21x2 lookup_clear [list A1 $forward_far A2 [complement_net $lookup_high] \
+  B [complement_net $released]] [lindex $forward_register 2] $fast]
+inverted_net $update_high INVx1 $fast
+set update_set [add_cell NAND2x1 update_set [list A $forward_far B [true_net $update_high]] \
+  [lindex $class_low 2] $fast]
+set exempt [add_cell NAND3x2 exempt [list A [complement_net $class_high] B $update_set C $lookup_clear] \
+  [lindex $class_low 2] $fast]
 
 # Move the verdict logic to the new class bit. The register's scan successor and the logic
 # of its own next state, hold buffers included, stay on the register's output.
@@ -404,13 +422,14 @@ while {[llength $pending]} {
       own_cell_alone $inst
       continue
     }
+    # The class bit's OA21 keeps the ECO's flavour, which the edit of the broken copy names
     if {$class_now eq ""} {
-      set class_now [add_cell OA21x2 class_now [list A1 $exempt A2 $length_kept B $class_low_net]]
+      set class_now [add_cell OA21x2 class_now [list A1 $exempt A2 $length_kept B $class_low_net] $class_register]
     }
     set source $class_now
     if {$inverted} {
       if {$class_now_true eq ""} {
-        set class_now_true [add_cell INVx2 class_now_true [list A $class_now]]
+        set class_now_true [add_cell INVx2 class_now_true [list A $class_now] $class_register]
       }
       set source $class_now_true
     }
@@ -670,9 +689,20 @@ puts "eco: [llength $touched] nets to route again"
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 set log [utl::teeStringEnd]
+
+# Route all nets again globally where the incremental route leaves overflow, as the routing
+# stage does, and stop on any that remains. The detailed router keeps the wires of the nets
+# that were not changed.
 if {[regexp {exceed the adjusted capacity by (\d+) tracks} $log -> overflow]} {
-  error "eco: overflow of $overflow tracks, see $reports/eco_congestion.rpt"
+  puts "eco: the incremental route left an overflow of $overflow tracks, all nets routed again"
+  utl::teeStringBegin
+  global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -congestion_report_file $reports/eco_congestion.rpt
+  set log [utl::teeStringEnd]
+  if {[regexp {exceed the adjusted capacity by (\d+) tracks} $log -> overflow]} {
+    error "eco: overflow of $overflow tracks, see $reports/eco_congestion.rpt"
+  }
 }
+puts "eco: no overflow"
 detailed_route -output_drc $reports/eco_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
