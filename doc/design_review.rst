@@ -430,8 +430,12 @@ sign-off run at 1 GHz has been recorded yet.
        specification, section Port budgets). Port registers must stand at
        their pins, close to the mean arrival. The ``sni_tready`` path needs a
        register slice, or must only select between values computed a cycle
-       ahead, without a cycle that the bench would see. That RTL change has
-       not been made yet.
+       ahead, without a cycle that the bench would see. The RTL already
+       computes both counts a cycle ahead and lets ``sni_tready`` only
+       select, and the threshold voltage step and repair closed the path
+       without an RTL change: +71.7 ps to the data clock gate's enable in
+       the flow's routed timing (run record Closing the base revision at
+       1 GHz).
      -
        - sign-off's slack check at 1 GHz, port items
        - sign-off's clocks check of the registers on port paths, held
@@ -445,7 +449,9 @@ sign-off run at 1 GHz has been recorded yet.
      - The macros are planned at 3.53 mW for each 256x256 macro and 1.18 mW
        for each other, all active. The M8 and M9 straps, which carry no
        signals, widen from 1.6 um to 2.0 um, the widest that the technology
-       allows there, in the same outline and with the same feed-point pitch
+       allows there, and each rail gets a second M8 strap in every 50 um,
+       so that the M7 straps run at most about 16 um to an M8 strap of
+       their rail, in the same outline and with the same feed points
        (Spicebush-HRE specification, section Power grid).
      - sign-off's ir check at 1 GHz, with the macro power of 3.53 mW and
        1.18 mW
@@ -460,9 +466,11 @@ sign-off run at 1 GHz has been recorded yet.
        M2, because the recorded length changes only when a context opens
        or restarts. M1 can compare the record's length with the held length
        and with the length of the record ahead of it, and M2 then only
-       selects. The ECO is rerun on the new routed base within its own
-       limits (at most 400 cells, with macros, clock tree, pins and ports
-       frozen).
+       selects. The patch now does so, with three new flops in M1, and the
+       ECO, rerun on the new routed base, adds 327 cells and moves none,
+       with macros, clock tree buffers, pins and ports frozen. The flow's
+       routed timing of the ECO revision gives +26.4 ps (run record
+       Closing the base revision at 1 GHz).
      - sign-off of the ECO revision at 1 GHz, with the routed netlist's
        proof against the patched RTL and the refusal of its broken copy
    * - S4

@@ -25,8 +25,9 @@ drawn afresh.
 Signals use M1 to M7 inside the block. M8 and M9 carry only the supply mesh,
 whose M9 straps are the supply pins. The LEF blocks M1 to M7 over the whole
 die, so route nothing of the chip's across the block below M8. On M8 and M9 it
-blocks only the block's own straps (1.6 um wide, 50 um apart for each rail),
-and you may route between them. The block needs no halo of its own beyond
+blocks only the block's own straps (2.0 um wide; on M9 50 um apart for each
+rail, on M8 two for each rail in every 50 um), and you may route between
+them. The block needs no halo of its own beyond
 the die, because the core already lies 2.160 um inside its west and east
 edges and 1.620 um inside its north and south edges.
 
@@ -166,7 +167,12 @@ context with MALFORMED.
 Clocks
 ------
 
-``core_clk`` runs at 850 MHz and ``ctl_clk`` at 425 MHz. They come in on
+In release 1.2 ``core_clk`` runs at 1 GHz and ``ctl_clk`` at 500 MHz. The
+same layout serves a chip that runs the block at 850 MHz and 425 MHz, as
+release 1.1 did, for two reasons. Every port budget is given in picoseconds
+outside the block and does not change with the period, so a longer period
+only adds slack inside. Hold does not depend on the period, because each hold
+check compares launch and capture on the same edge. They come in on
 separate pins, but they must be synchronous, with rising edges aligned at the
 block's pins, because the block times the paths between them as ordinary
 single-cycle paths. ``csr_`` is timed on ``ctl_clk`` at the boundary, so
@@ -202,9 +208,11 @@ Power
 -----
 
 The block has one supply, VDD and VSS at 0.7 V typical, with no power
-switch. Its supply pins are the M9 straps, 1.6 um wide, one every 50 um for
+switch. Its supply pins are the M9 straps, 2.0 um wide, one every 50 um for
 each rail, with the VSS straps halfway between the VDD straps in both
-directions (M8 straps below them run the other way).
+directions. M8 straps below them run the other way, two for each rail in
+every 50 um: one under each bump row of the rail and one 6.25 um beside the
+other rail's bump row.
 
 The static drop was planned against bumps at 50 um per rail on M9, each bump
 where an M8 and an M9 strap of its rail cross, and the VSS bumps shifted by
@@ -226,8 +234,8 @@ listed under ``[power]`` in ``signoff/hre_common.toml``:
 
 If the chip's bumps are sparser, or land elsewhere over the block, the
 block's drop must be checked again. The block's limit of 2% per rail runs
-from the bump to the cells, with 3 mW for each 256x256 macro and 1 mW for
-each other macro, all active. That 2% is the share of the chip's IR-drop
+from the bump to the cells, with 3.53 mW for each 256x256 macro and 1.18 mW
+for each other macro at 1 GHz (3 and 1 mW at 850 MHz), all active. That 2% is the share of the chip's IR-drop
 budget that this level takes, and the drop in the package and above the
 bumps belongs to the chip's own share, since the two add. The power and the
 drop that the block reached on the workload are in the table of layout

@@ -987,10 +987,13 @@ and the step stops with an error when its share passes 20%, which keeps
 room under that limit.
 
 The step is needed because RVT and LVT alone are not enough at 1 GHz. With
-them, the paths that repair left after the clock tree kept only about 16 ps
-of setup slack before routing. That is too little for the routed wires and
-for the ECO's comparison in the M2 loop. The run record gives the SLVT
-share, the slack and the leakage that the step reaches.
+them, the paths that repair left after the clock tree kept 2 to 16 ps of
+setup slack before routing in the layouts of run record Closing the base
+revision at 1 GHz, and global routing takes about 50 ps more. Setup repair
+and this step hold ``scan_en`` at 0, as sign-off does in the functional
+mode, because the scan enable's paths are timed only in shift at 10 ns.
+The run record gives the SLVT share, the slack and the leakage that the step
+reaches.
 
 Clocks
 ------

@@ -153,6 +153,16 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - 0
      - 0
      - 12,136 (ECO revision 12,153)
+   * - `016-closing-1ghz <016-closing-1ghz.rst>`_
+     - 7269832 (base), 0a55f30 (ECO)
+     - GDS of both revisions at 1 GHz; sign-off's power, ir and frozen
+       checks alone
+     - +41.5 (ECO revision +26.4), flow's extracted timing
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 router markers
+     - not read
 
 Releases
 --------
