@@ -36,11 +36,12 @@ from = ["core_rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "reset pins, asserted and released through two-flop synchronizers"
 
+# Scan ports in func mode keep 40% of the core period outside, as the constraints give them
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
