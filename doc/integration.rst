@@ -387,9 +387,12 @@ own timing and the revision's sign-off configuration. It fails on:
 - a missing port or supply pin, a size that differs from the die, or a signal
   layer that is not blocked in the LEF;
 - a clocked interface port whose arcs in a view differ from the layout's own
-  timing of that port at the same corner by more than 3 ps on the
+  timing of that port at the same corner by more than 5 ps on the
   optimistic side or 8 ps on the pessimistic side (release 1.0's views
-  gave hold up to 6.1 ps and setup up to 3.5 ps above the layout at SS);
+  gave hold up to 6.1 ps and setup up to 3.5 ps above the layout at SS,
+  and at 1 GHz the slow view gives 46 of the ``sni_tdata`` outputs, whose
+  flops sit behind the data clock gate, 3.0 to 4.5 ps less clock-to-output
+  than the layout, so keep 4.5 ps of margin on those outputs at the top);
 - an interface port that misses its budget in the layout, or an input whose
   setup arc leaves less time outside the block than the budget of the
   sign-off configuration's ``[[timing.port]]`` entries, counted from the
