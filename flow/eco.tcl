@@ -108,7 +108,7 @@ proc compare_bits {name first second {sense equal} {anchor ""}} {
 
 # AND or OR signals of one sense in alternating NAND and NOR stages of two or three inputs,
 # down to one signal or to the number asked for, which are then given as a list
-proc reduce {function name signals {strength 1} {left 1}} {
+proc reduce {function name signals {left 1}} {
   set inverted [lindex $signals 0 1]
   foreach signal $signals {
     if {[lindex $signal 1] != $inverted} {
@@ -134,8 +134,7 @@ proc reduce {function name signals {strength 1} {left 1}} {
           lappend inputs $pin $net
         }
       }
-      set drive [expr {$groups == 1 ? $strength : 1}]
-      lappend next [add_cell ${cell}${size}x$drive ${name}_${level}_$group $inputs]
+      lappend next [add_cell ${cell}${size}x1 ${name}_${level}_$group $inputs]
       incr first $size
     }
     set nets $next
@@ -201,7 +200,7 @@ for {set bit 0} {$bit < 12} {incr bit} {
   set ahead [register_signal "u_range_merge.m1_msg_len\[$bit\]"]
   lappend length_same [compare_bits ahead_length_$bit [lindex $header_length $bit] $ahead equal [lindex $ahead 2]]
 }
-set wrong_ahead [concat [reduce and ahead_key_same $key_same 1 4] \
+set wrong_ahead [concat [reduce and ahead_key_same $key_same 4] \
   [list [negate [reduce and ahead_length_same $length_same]]]]
 
 # M1: the record follows the record ahead of its context, as the forwarding does: the context
@@ -271,7 +270,7 @@ for {set bit 0} {$bit < 12} {incr bit} {
   lappend length_same [compare_bits held_length_same_$bit [lindex $header_length $bit] $held equal \
     [lindex $held 2]]
 }
-set wrong_held [concat [reduce and held_key_same $key_same 1 4] \
+set wrong_held [concat [reduce and held_key_same $key_same 4] \
   [list [negate [reduce and held_length_same $length_same]]]]
 
 # Register the compares apart for a forwarded and a looked-up record, leaving out the first
@@ -319,8 +318,8 @@ set released [register_signal u_range_merge.m1_released]
 set class_low [register_signal "u_range_merge.m1_class\[0\]"]
 set class_high [register_signal "u_range_merge.m1_class\[1\]"]
 
-# Another length after the record ahead stored, and after it stored nothing. These gates, to
-# the class bit's OA21, take their own flavour, since the class bit feeds the M2 loop.
+# Another length after the record ahead stored, and after it stored nothing. These gates, up
+# to the class bit's OA21, take the class path's flavour, since the class bit opens the M2 loop.
 set fast $::env(ECO_CLASS_FLAVOR)
 set after_store [add_cell OAI22x1 after_store [list A1 [complement_net $update_low] A2 [complement_net $ahead] \
   B1 [complement_net $lookup_low] B2 [complement_net $looked_up]] $update_register $fast]
