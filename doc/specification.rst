@@ -797,12 +797,14 @@ leaves 553 ps of the 965 ps (estimate). The state macros' address and chip
 enable are decoded in P from the ring's context index and the phase flops,
 and need the macros' 50 ps setup (estimate).
 
-The ECO revision adds a key and length comparison to M2 (section Functional
-ECO), which the region's lower density leaves room for. In release 1.1 that
-path had +31.0 ps in the flow's routed timing, and the ECO revision's worst
-path +51.7 ps in sign-off (run record Release 1.1). At 1 GHz they are 145.5
-and 124.8 ps short as they stand, and the worse figure is the one budgeted
-(Design review, S3).
+In release 1.1 the ECO revision added a key and length comparison to M2.
+That path had +31.0 ps in the flow's routed timing, and the ECO revision's
+worst path +51.7 ps in sign-off (run record Release 1.1). At 1 GHz they are
+145.5 and 124.8 ps short as they stand, and the worse figure is the one
+budgeted (Design review, S3). The comparisons therefore move to M1, and M2
+adds only a select and a gate of the phase bits ahead of the class bit
+(section Functional ECO), placed in the room that the region's lower density
+leaves.
 
 Read path
 ~~~~~~~~~
@@ -1303,7 +1305,7 @@ the context, where the base revision clips the fragment to the recorded
 length (rule 11 in Spicebush-HRE interface). The pipeline and its cycles are
 the same in both revisions.
 
-The change is in M2 of the range-merge unit. The fragment class that the
+The change ends in M2 of the range-merge unit. The fragment class that the
 verdict rules read is turned to malformed when all of these hold:
 
 - the fragment's (epoch, message sequence) equals the loaded state's;
@@ -1317,16 +1319,30 @@ loaded state is left from an earlier message or was not read at all. A
 malformed class already leads to the MALFORMED verdict, the drop and its
 count, so nothing after M2 changes.
 
+At 1 GHz the two comparisons cannot stay in the M2 loop (design review
+finding S3). The recorded epoch, sequence and length change only when a
+record opens or restarts the context, so M1 compares the fragment with both
+states that M2 can load: the record ahead, which is in M2 at that time and
+replaces the state if it stores, and the held state, taken as the source mux
+takes it (the held source, else the kept state, else the state macros' read
+data). Three flops register the results: the comparison with the record
+ahead and the one with the held state for a forwarded record, and the one
+with the held state for a looked-up record. None is set for the first record
+of an opening packet. M2 then only selects by whether the record ahead
+stored, and gates the result with the phase bits. A merge keeps the message
+and length that it held, so "stored" serves for "set the length".
+
 The RTL change is a patch, ``eco/range_merge.patch``, which the build applies
 to a copy of the frozen RTL, so the frozen RTL and scripts still rebuild the
-base revision. The layout change is a script on the routed base layout. It
-adds the comparison cells, fed from the registers' outputs: 32 bit-differ
-cells on the key and 12 on the length, each beside the register of the loaded
-state with the fragment's register driving it through a buffer, their OR
-trees, the phase terms and one gate that forms the new class bit. It then
-moves the loads of bit 0 of the class register, other than the register's own
-next-state logic and its scan successor, to the new bit. Repair buffers and
-inverters that only pass that bit on are removed, and the new bit takes their
-loads, so that their delay leaves the path. The script places the added cells
-with every other cell locked, and routes the changed nets again. Macros, clock tree, pins and ports stay as they are, and no flop is
-added. The cell counts and the timing are given in the ECO's run record.
+base revision. The layout change is a script on the routed base layout. It adds the M1
+comparison cells beside the registers that feed them, the three flops, each a
+scan flop on the clock leaf of the nearest range-merge register and in that
+register's scan chain right after it, the M2 select beside the registers that
+it serves, and one gate that forms the new class bit. It then moves the loads
+of bit 0 of the class register, other than the register's own next-state
+logic and its scan successor, to the new bit. The script places the added
+cells with every other cell locked, and routes the changed nets again, or
+every net globally where the incremental route leaves overflow. Macros, the
+clock tree's buffers, pins and ports stay as they are. The cell counts and
+the timing are given in the ECO's run record (Closing the base revision at
+1 GHz).
