@@ -422,7 +422,8 @@ range-merge unit, so that a fragment whose message length differs from its
 context's recorded one, or that ends past it, drops the context with
 MALFORMED (rule 11 in Spicebush-HRE interface), where the base revision
 truncates it. Either drops into the same place on the chip. Compared on the
-views of run 014:
+views of run 014 (release 1.1), with the cells and chains of release 1.2
+where a row gives them:
 
 .. list-table::
    :header-rows: 1
@@ -436,13 +437,16 @@ views of run 014:
        the same value in the ID register, so software cannot tell them apart
        from it
    * - clock tree and scan chains
-     - the same; ``hre_scan_chains.txt`` is identical
+     - the same clock buffers; the ECO's three new flops hang on the clock
+       leaf ``clknet_leaf_89_core_clk`` and lengthen scan chain 2 to 1,921
+       flops, as the ECO revision's ``hre_scan_chains.txt`` gives
    * - behaviour at the ports
      - only the verdict of a fragment whose message length disagrees with
        its context's, as above
    * - netlist, GDS and parasitics
-     - differ by the ECO's 121 added cells in the range-merge unit and the 2
-       pins that it moves to the new class bit
+     - differ by the ECO's 327 added cells in the range-merge unit (121 in
+       release 1.1) and the one cell input that it moves to the new class
+       bit
    * - timing views
      - the worst arc of each interface within 0.1 ps of the base
        revision's at every corner
