@@ -23,13 +23,6 @@ foreach inst [$block getInsts] {
   }
 }
 set band_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
-set merge_blockages [[ord::get_db_block] getBlockages]
-if {[llength $merge_blockages] != 1} {
-  error "place: [llength $merge_blockages] blockages from the floorplan, expected the range-merge region"
-}
-set merge_box [[lindex $merge_blockages 0] getBBox]
-set merge_depth [expr {round($::env(MERGE_FENCE_HEIGHT) * $dbu)}]
-set merge_lly [expr {[$merge_box yMax] - $merge_depth}]
 set depth [expr {round($::env(CHANNEL_REGION_DEPTH) * $dbu)}]
 set reach [expr {round($::env(CHANNEL_REGION_REACH) * $dbu)}]
 for {set channel 0} {$channel < $::env(BUFFER_MACROS) / 2} {incr channel} {
@@ -47,18 +40,6 @@ for {set channel 0} {$channel < $::env(BUFFER_MACROS) / 2} {incr channel} {
     set edge [$near_box yMax]
     set lly [expr {$edge - $depth}]
     set ury [expr {$edge + $reach}]
-  }
-
-  # Stop the region at the range-merge fence where the two meet
-  # A cell in both would break one region's rule, and sign-off's placement check found 18
-  # there when channel 1's region reached 1 um into the fence.
-  if {$llx < [$merge_box xMax] && $urx > [$merge_box xMin]} {
-    if {$lly < [$merge_box yMax] && $ury > [$merge_box yMax]} {
-      set lly [$merge_box yMax]
-    }
-    if {$ury > $merge_lly && $lly < $merge_lly} {
-      set ury $merge_lly
-    }
   }
   set region [odb::dbRegion_create $block channel_$channel]
   $region setRegionType INCLUSIVE
@@ -87,6 +68,12 @@ for {set channel 0} {$channel < $::env(BUFFER_MACROS) / 2} {incr channel} {
 # registers gather north of the context-state macros, whose pins face west, so the fence
 # reaches the region's top: with its top 15 um lower, the ECO's cells beside those
 # registers overflowed global routing at the fence's edge.
+set merge_blockages [[ord::get_db_block] getBlockages]
+if {[llength $merge_blockages] != 1} {
+  error "place: [llength $merge_blockages] blockages from the floorplan, expected the range-merge region"
+}
+set merge_box [[lindex $merge_blockages 0] getBBox]
+set merge_depth [expr {round($::env(MERGE_FENCE_HEIGHT) * $dbu)}]
 set region [odb::dbRegion_create $block merge_region]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [$merge_box xMin] [expr {[$merge_box yMax] - $merge_depth}] [$merge_box xMax] \

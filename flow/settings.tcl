@@ -117,7 +117,6 @@ set ::env(MIN_CLK_ROUTING_LAYER) M5
 set ::env(GROUTE_ITERATIONS) 100
 # The horizontal layers keep less in reserve: with the bank's second read path single
 # horizontal gcell edges along the band were one track short, while M2 was derated by
-# 29% and M4 by 18%. At 1 GHz, with the channel regions clear of the range-merge fence,
-# one edge in the east of the band was still a track short, and every layer keeps 5% less.
-set ::env(GROUTE_ADJUSTMENTS) {M2 0.15 M3 0.15 M4 0.05 M5 0.05 M6 0.0 M7 0.05}
+# 29% and M4 by 18%.
+set ::env(GROUTE_ADJUSTMENTS) {M2 0.20 M3 0.20 M4 0.10 M5 0.10 M6 0.05 M7 0.10}
 set ::env(FILL_CELLS) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
