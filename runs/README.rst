@@ -163,6 +163,25 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - 0
      - 0 router markers
      - not read
+   * - `017-signoff-1ghz <017-signoff-1ghz.rst>`_
+     - e51297f (clean clone)
+     - sign-off of the base revision, stopped after 19 groups; placement
+       failed on 18 cells in two regions
+     - +61.8
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - not read
+   * - `017-signoff-1ghz <017-signoff-1ghz.rst>`_ (run 018)
+     - 9dc38d8 (clean clone, reverted)
+     - hand-off check of the ECO revision: hold at two ``rec_`` inputs
+     - +24.4 (ECO revision +8.9), flow's extracted timing
+     - 0
+     - +3.3 (FF), -2.0 at ``rec_tkeep[31]`` in the views' check
+     - 0
+     - 0 router markers
+     - not read
 
 Releases
 --------
