@@ -403,8 +403,9 @@ The 1 GHz grade, with ``core_clk`` at 1.000 ns, ``ctl_clk`` at 2.000 ns and
 the function, cycle behaviour, ports, pins, outline and macros of release
 1.1, was reviewed against the requirements and the plan. Nothing was run, and
 every figure was worked by hand. S1 to S4 are its findings, one serious and
-three minor. The last column names the check that covers each, and no
-sign-off run at 1 GHz has been recorded yet.
+three minor. The last column names the check that covers each. The run
+records Closing the base revision at 1 GHz and First sign-off runs at 1 GHz
+give what those checks found.
 
 .. list-table::
    :header-rows: 1

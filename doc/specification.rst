@@ -1139,8 +1139,19 @@ The hand estimate is lower than sign-off's figure, because it leaves out the
 vias, the cells' own rails and the denser logic of the band. Its 0.7 mV from
 the wider straps is about what the scaled drop of release 1.1 must lose,
 14.7 mV (2.11% of 0.7 V) against 14 mV, with nothing left for the added
-leakage. The margin is therefore thin (estimate). Sign-off's figure at 1 GHz,
-with the macro power above, governs, and the run record gives it.
+leakage. The margin is therefore thin (estimate).
+
+Each rail therefore also gets a second M8 strap in every 50 um, 6.25 um (one
+M7 strap pitch) beside the other rail's bump row, where the deck's spacing to
+the 2.0 um straps holds (at 4 um apart pdngen leaves them out). M7 then runs
+at most about 16 um to an M8 strap of its rail instead of 25 um, and the M7
+term, which grows with the square of that run, falls to about 0.4 of its
+value (estimate). M8 carries no signals, so the added straps cost no
+routing. The bumps stay where they were, one where a bump-pitch M8 strap and
+an M9 strap of the rail cross, and the feed points are the same 83.
+Sign-off's ir check of the 1 GHz layout, with the macro power above and the
+workload's activity, gave 1.63% on VDD and 1.79% on VSS, the figures of
+release 1.1 at 850 MHz (run record Closing the base revision at 1 GHz).
 
 Scan
 ----
