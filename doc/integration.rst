@@ -44,13 +44,15 @@ the chip's DRC once their layouts are merged.
 Layout figures
 --------------
 
-Every figure below that these notes quote comes from run 014, ``make
-signoff`` with ``--record`` of commit 02e3704 in a clean clone (run record
-Release 1.1). Run 015, the release run of release 1.1 (commit 57cf38e, with
-the release bars), rebuilt both layouts byte for byte and gave the same
-sign-off figures (run record Release run of release 1.1). The two revisions share the figures unless a row says
-otherwise. Figures marked as estimates rest on the memory macros, whose
-Liberty is a typical view only and whose GDS is an outline.
+Every figure below comes from the 1 GHz layout of release 1.2 (commit
+e51297f, whose cells and wires the later commits keep): the project's own
+checks and the sign-off checks run alone on it in run 016, and the base
+revision's sign-off groups of run 017 (run records Closing the base
+revision at 1 GHz and First sign-off runs at 1 GHz). The two revisions
+share the figures unless a row says otherwise. Figures marked as estimates
+rest on the memory macros, whose Liberty is a typical view only and whose
+GDS is an outline. The figures of release 1.1 at 850 MHz are in run record
+Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -59,37 +61,39 @@ Liberty is a typical view only and whose GDS is an outline.
      - value
      - source
    * - ``core_clk`` insertion and skew, macro clock pins included
-     - 296.2 ps and 37.1 ps at SS, 204.5 ps and 35.2 ps at FF
+     - 298.3 ps and 38.0 ps at SS, 200.6 ps and 32.5 ps at FF
      - the project's clock check (``make checks``)
    * - ``ctl_clk`` insertion and skew
-     - 60.2 ps and 6.3 ps at SS, 39.3 ps and 4.9 ps at FF
+     - 65.6 ps and 5.8 ps at SS, 42.4 ps and 4.1 ps at FF
      - the project's clock check
    * - clock arrival from which the port budgets count, late and early
-     - ``core_clk`` 275.3 and 239.5 ps at SS, 216.9 and 186.3 ps at TT,
-       185.5 and 160.1 ps at FF; ``ctl_clk`` 47.7 and 40.8, 38.3 and 32.8,
-       33.8 and 29.1 ps
+     - ``core_clk`` 277.1 and 236.3 ps at SS, 218.2 and 186.3 ps at TT,
+       187.4 and 160.7 ps at FF; ``ctl_clk`` 52.8 and 44.9, 42.3 and 36.2,
+       37.1 and 31.9 ps
      - the hand-off check (``make check-handoff``)
-   * - setup and hold, functional mode
-     - +60.7 ps setup at SS (ECO revision +51.7 ps), +9.4 ps hold at FF
-       and +33.2 ps at SS
-     - sign-off, slack
-   * - power on the workload, TT, 850 MHz
-     - 117.4 mW: memory macros 100.5 mW (estimate), combinational 6.6,
-       sequential 5.7, clock 4.5; leakage 2.7 mW of the total
-     - sign-off, power
+   * - setup and hold, functional mode, 1 GHz
+     - +61.8 ps setup at SS, +9.3 ps hold at FF (base revision); the ECO
+       revision +26.4 ps setup and +10.2 ps hold in the flow's extracted
+       timing, not yet in sign-off
+     - sign-off, slack (run 017); the flow's final report
+   * - power on the workload, TT, 1 GHz
+     - 137.9 mW: memory macros 117.8 mW (estimate), combinational 8.0,
+       sequential 6.7, clock 5.4; leakage 2.7 mW of the total
+     - sign-off, power (run 016)
    * - supply current
-     - about 168 mA into VDD and out of VSS (117.4 mW at 0.7 V)
+     - about 197 mA into VDD and out of VSS (137.9 mW at 0.7 V)
      - from the power above
-   * - static IR drop, bump to cells
-     - 1.629% (11.4 mV) on VDD and 1.786% (12.5 mV) on VSS, against the
-       block's share of 2% (14 mV) per rail; ECO revision 1.630% and 1.787%
-     - sign-off, ir, with the feed points below
+   * - static IR drop, bump to cells, 1 GHz
+     - 1.629% (11.4 mV) on VDD and 1.794% (12.6 mV) on VSS, against the
+       block's share of 2% (14 mV) per rail
+     - sign-off, ir, with the feed points below (run 016)
    * - scan chains
-     - 8 chains of 1,918 and 1,919 flops, 2 lockup latches
+     - 8 chains of 1,918 and 1,919 flops, 2 lockup latches (ECO revision:
+       chain 2 has 1,921)
      - the project's scan check
 
 The flow's own timing of the same layout reads the tree a little
-differently (311.1 ps of ``core_clk`` insertion at SS in its final report),
+differently (313.2 ps of ``core_clk`` insertion at SS in its final report),
 because it takes the latest arrival over its two loaded corners. Balance
 against the figures of the table.
 
