@@ -182,6 +182,16 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - 0
      - 0 router markers
      - not read
+   * - `019-signoff-1ghz <019-signoff-1ghz.rst>`_
+     - 8ae6f5e (clean clone)
+     - base revision's sign-off: 26 groups passed, routing and the verdict
+       not ended; ECO revision's not started
+     - +61.8 (ECO revision +57.0, its checks alone)
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - not read
 
 Releases
 --------
@@ -208,3 +218,8 @@ in a clean clone, with ``build/`` empty.
      - 015
      - SIGNOFF PASS hre: 29 passed
      - SIGNOFF PASS hre_eco: 30 passed
+   * - 1.2 (1 GHz)
+     - not released; candidate layout of commit 8ae6f5e
+     - 019, not finished
+     - 26 groups passed, routing and verdict not ended
+     - checks alone: placement, frozen, electrical, slack passed
