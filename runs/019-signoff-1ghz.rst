@@ -17,8 +17,8 @@ hand-off checks passed, and the base revision's sign-off began at 04:21.
 Base revision
 -------------
 
-Every group of the base revision's sign-off that had ended when this record
-was written passed:
+The base revision's sign-off ended at 06:23 UTC, after 7,285 s, with SIGNOFF
+PASS:
 
 .. code-block:: text
 
@@ -51,20 +51,26 @@ was written passed:
    PASS  sdc          21 of 21 items passed, 6554 s
    PASS  ir           2 of 2 items passed, 6792 s
    PASS  macros       19 of 19 items passed, 7069 s
+   PASS  routing      5 of 5 items passed, 7285 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        11 of 11 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       28 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The placement check that failed in run 017 passed. The routing group, and
-with it the verdict and the goals and record groups that follow it, had not
-ended at 06:21 UTC, 7,200 s into the run, and this record gives no verdict
-for it. Its timing gave setup +61.8 ps at SS and hold +9.3 ps at FF in func
-mode, as in run 017. ``runs/signoff.csv`` is not changed: the run's record of
-the base revision was not complete, and the ECO revision's had not begun.
+The placement check that failed in run 017 passed. Its timing gave setup
++61.8 ps at SS and hold +9.3 ps at FF in func mode, as in run 017. The run
+wrote the base revision's 28 figures to the clone's ``runs/signoff.csv``,
+but that file is not committed here: the ECO revision's sign-off had only
+begun when this record was written, so the record of the run is not
+complete, and the committed file still holds the figures of release 1.1.
 
 ECO revision
 ------------
 
 The ECO revision's sign-off, which ``make signoff`` runs after the base
-revision's, had not started when this record was written, so it has no
-verdict from this run.
+revision's, began at 06:23 and had not ended when this record was written,
+so it has no verdict from this run.
 
 Some of the ECO revision's checks were run alone on the working tree's ECO
 layout, which is byte for byte the one of this run, beside the base

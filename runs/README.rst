@@ -184,8 +184,8 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - not read
    * - `019-signoff-1ghz <019-signoff-1ghz.rst>`_
      - 8ae6f5e (clean clone)
-     - base revision's sign-off: 26 groups passed, routing and the verdict
-       not ended; ECO revision's not started
+     - base revision SIGNOFF PASS (28 passed); ECO revision's sign-off not
+       ended
      - +61.8 (ECO revision +57.0, its checks alone)
      - 0
      - +9.3 (FF)
@@ -220,6 +220,6 @@ in a clean clone, with ``build/`` empty.
      - SIGNOFF PASS hre_eco: 30 passed
    * - 1.2 (1 GHz)
      - not released; candidate layout of commit 8ae6f5e
-     - 019, not finished
-     - 26 groups passed, routing and verdict not ended
+     - 019, ECO revision not finished
+     - SIGNOFF PASS hre: 28 passed (run 019)
      - checks alone: placement, frozen, electrical, slack passed
