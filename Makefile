@@ -183,17 +183,32 @@ ci-flow: synth place equiv early check-floorplan eco-equiv
 
 # Both revisions to GDS, the project's own checks, then every sign-off check of each, with
 # the main figures recorded in runs/signoff.csv, and the hand-off constraints against the
-# constraints that each sign-off run read. The two sign-off runs go one after the other:
-# side by side, the second was killed for lack of memory during its DRC. The second runs
-# even when the first fails, so that both verdicts are printed.
+# constraints that each sign-off run read. After its DRC a sign-off run takes one timing,
+# grid or drop job at a time, so the ECO revision's run starts once the base revision's DRC
+# has ended, on fewer cores. Started together, the second run was killed for lack of
+# memory during its DRC; a run holds about 14 GB itself, and up to 23 GB with its jobs in
+# its first half hour on seven cores. The ECO revision's run also starts when the base
+# revision's ends early, so that both verdicts are printed. Each run writes its own log,
+# printed once both have ended. A run that ends second keeps the rows of runs/signoff.csv
+# that the first wrote (tried with two short runs side by side).
 # RELEASE=--release RECORD= applies the release bars and compares with the committed record.
 RECORD ?= --record
 RELEASE ?=
 SIGNOFF_CORES ?= 7
+SIGNOFF_SECOND_CORES ?= 3
+SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_WAIT_GROUP := drc
 .PHONY: signoff
 signoff: gds eco checks netlist-sims handoff check-handoff check-handoff-broken eco-checks
-	signoff run signoff/$(TOP).toml $(RECORD) $(RELEASE) -j $(SIGNOFF_CORES); base=$$?; \
-	signoff run signoff/$(TOP)_eco.toml $(RECORD) $(RELEASE) -j $(SIGNOFF_CORES); eco=$$?; \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/$(TOP).log $(SIGNOFF_LOGS)/$(TOP)_eco.log
+	@echo "signoff: $(TOP) in $(SIGNOFF_LOGS)/$(TOP).log, $(TOP)_eco after its $(SIGNOFF_WAIT_GROUP) group in $(SIGNOFF_LOGS)/$(TOP)_eco.log"
+	signoff run signoff/$(TOP).toml $(RECORD) $(RELEASE) -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$(TOP).log 2>&1 & base_pid=$$!; \
+	until awk '$$2 == "$(SIGNOFF_WAIT_GROUP)" { found = 1 } END { exit !found }' $(SIGNOFF_LOGS)/$(TOP).log 2> /dev/null \
+	  || ! kill -0 $$base_pid 2> /dev/null; do sleep 20; done; \
+	echo "signoff: $(TOP)_eco started at $$(date -u +%H:%M:%S)"; \
+	signoff run signoff/$(TOP)_eco.toml $(RECORD) $(RELEASE) -j $(SIGNOFF_SECOND_CORES) > $(SIGNOFF_LOGS)/$(TOP)_eco.log 2>&1; eco=$$?; \
+	wait $$base_pid; base=$$?; \
+	cat $(SIGNOFF_LOGS)/$(TOP).log $(SIGNOFF_LOGS)/$(TOP)_eco.log; \
 	echo "sign-off exit codes: $(TOP) $$base, $(TOP)_eco $$eco"; \
 	test $$base -eq 0 && test $$eco -eq 0
 	$(MAKE) check-handoff-signoff
