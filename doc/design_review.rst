@@ -439,9 +439,12 @@ give what those checks found.
        the flow's routed timing (run record Closing the base revision at
        1 GHz).
      -
-       - sign-off's slack check at 1 GHz, port items
+       - sign-off's slack check at 1 GHz, port items: passed in run 019,
+         with ``sni_tready`` to the data clock gate's enable the worst
+         setup path at TT and FF (+160.8 ps and +204.1 ps)
        - sign-off's clocks check of the registers on port paths, held
-         within 5% of the period of the mean arrival
+         within 5% of the period of the mean arrival: passed in run 019,
+         13.4 ps from the mean at SS for ``core_clk``
    * - S2
      - Release 1.1 gave 1.79% static drop on VSS at 850 MHz (run record
        Release 1.1). At the macro power of the 1 GHz grade it scales to
@@ -456,7 +459,7 @@ give what those checks found.
        their rail, in the same outline and with the same feed points
        (Spicebush-HRE specification, section Power grid).
      - sign-off's ir check at 1 GHz, with the macro power of 3.53 mW and
-       1.18 mW
+       1.18 mW: 1.63% on VDD and 1.79% on VSS in run 019
    * - S3
      - The ECO's slack was given twice, from two timers. Its path had
        +31.0 ps in the flow's routed timing and the ECO revision's worst
@@ -474,7 +477,9 @@ give what those checks found.
        routed timing of the ECO revision gives +26.4 ps (run record
        Closing the base revision at 1 GHz).
      - sign-off of the ECO revision at 1 GHz, with the routed netlist's
-       proof against the patched RTL and the refusal of its broken copy
+       proof against the patched RTL and the refusal of its broken copy:
+       SIGNOFF PASS in run 019, setup +57.0 ps at SS on the path from
+       ``u_header.hdr_frag_len[2]`` into the new class flop
    * - S4
      - The control domain loses 2,352.9 - 2,000 = 352.9 ps on every
        ``ctl_clk`` path and AXI4-Lite port path, twice the core's 176.5 ps.
@@ -485,7 +490,9 @@ give what those checks found.
      - minor
      - The specification gives both losses, and control paths are ranked
        by them (Spicebush-HRE specification, section Against release 1.1).
-     - sign-off's slack check at 1 GHz in func mode
+     - sign-off's slack check at 1 GHz in func mode: passed in run 019,
+       where every path, control paths included, has at least +61.8 ps of
+       setup at SS
 
 Cases of the post-freeze review that held
 -----------------------------------------

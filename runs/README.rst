@@ -184,9 +184,10 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - not read
    * - `019-signoff-1ghz <019-signoff-1ghz.rst>`_
      - 8ae6f5e (clean clone)
-     - base revision SIGNOFF PASS (28 passed); ECO revision's sign-off not
-       ended
-     - +61.8 (ECO revision +57.0, its checks alone)
+     - SIGNOFF PASS hre: 28 passed and SIGNOFF PASS hre_eco: 29 passed,
+       with ``--record``; the ECO revision's run finished by hand in the
+       same clone after a session stop
+     - +61.8 (ECO revision +57.0)
      - 0
      - +9.3 (FF)
      - 0
@@ -219,7 +220,7 @@ in a clean clone, with ``build/`` empty.
      - SIGNOFF PASS hre: 29 passed
      - SIGNOFF PASS hre_eco: 30 passed
    * - 1.2 (1 GHz)
-     - not released; candidate layout of commit 8ae6f5e
-     - 019, ECO revision not finished
+     - candidate: the commit that adds run 019's record
+     - 019 with ``--record``; release run not yet run
      - SIGNOFF PASS hre: 28 passed (run 019)
-     - checks alone: placement, frozen, electrical, slack passed
+     - SIGNOFF PASS hre_eco: 29 passed (run 019)
