@@ -46,9 +46,9 @@ Layout figures
 
 Every figure below comes from the 1 GHz layout of release 1.2 (commit
 e51297f, whose cells and wires the later commits keep): the project's own
-checks and the sign-off checks run alone on it in run 016, and the base
-revision's sign-off groups of run 017 (run records Closing the base
-revision at 1 GHz and First sign-off runs at 1 GHz). The two revisions
+checks and the sign-off checks run alone on it in run 016, and the
+sign-off runs of both revisions in run 019 (run records Closing the base
+revision at 1 GHz and Sign-off run of commit 8ae6f5e at 1 GHz). The two revisions
 share the figures unless a row says otherwise. Figures marked as estimates
 rest on the memory macros, whose Liberty is a typical view only and whose
 GDS is an outline. The figures of release 1.1 at 850 MHz are in run record
@@ -72,21 +72,22 @@ Release 1.1.
        37.1 and 31.9 ps
      - the hand-off check (``make check-handoff``)
    * - setup and hold, functional mode, 1 GHz
-     - +61.8 ps setup at SS, +9.3 ps hold at FF (base revision); the ECO
-       revision +26.4 ps setup and +10.2 ps hold in the flow's extracted
-       timing, not yet in sign-off
-     - sign-off, slack (run 017); the flow's final report
+     - +61.8 ps setup at SS, +9.3 ps hold at FF (base revision); +57.0 ps
+       and +9.3 ps (ECO revision)
+     - sign-off, slack (run 019)
    * - power on the workload, TT, 1 GHz
      - 137.9 mW: memory macros 117.8 mW (estimate), combinational 8.0,
-       sequential 6.7, clock 5.4; leakage 2.7 mW of the total
-     - sign-off, power (run 016)
+       sequential 6.7, clock 5.4; leakage 2.7 mW of the total (ECO
+       revision 138.0 mW)
+     - sign-off, power (runs 016 and 019)
    * - supply current
      - about 197 mA into VDD and out of VSS (137.9 mW at 0.7 V)
      - from the power above
    * - static IR drop, bump to cells, 1 GHz
      - 1.629% (11.4 mV) on VDD and 1.794% (12.6 mV) on VSS, against the
        block's share of 2% (14 mV) per rail
-     - sign-off, ir, with the feed points below (run 016)
+     - sign-off, ir, with the feed points below (runs 016 and 019; the ECO
+       revision 1.632% and 1.798% in run 019)
    * - scan chains
      - 8 chains of 1,918 and 1,919 flops, 2 lockup latches (ECO revision:
        chain 2 has 1,921)
