@@ -193,6 +193,16 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - 0
      - 0
      - not read
+   * - `020-release-1.2-stopped <020-release-1.2-stopped.rst>`_
+     - d0367e4 (clean clone)
+     - release run stopped by a full disk: the base revision passed every
+       group up to DRC, then both runs gave errors (no space left on device)
+     - not reached
+     - not reached
+     - not reached
+     - 0 (rebuilt byte for byte)
+     - 0
+     - not read
 
 Releases
 --------
