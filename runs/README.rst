@@ -203,6 +203,16 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - 0 (rebuilt byte for byte)
      - 0
      - not read
+   * - `021-release-1.2 <021-release-1.2.rst>`_
+     - d0367e4 (clean clone)
+     - release run of both revisions, SIGNOFF PASS hre with ``--release``,
+       SIGNOFF PASS hre_eco: 30 passed
+     - +61.8 (ECO revision +57.0)
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 12,121 (ECO revision 12,167)
 
 Releases
 --------
@@ -230,7 +240,7 @@ in a clean clone, with ``build/`` empty.
      - SIGNOFF PASS hre: 29 passed
      - SIGNOFF PASS hre_eco: 30 passed
    * - 1.2 (1 GHz)
-     - candidate: the commit that adds run 019's record
-     - 019 with ``--record``; release run not yet run
-     - SIGNOFF PASS hre: 28 passed (run 019)
-     - SIGNOFF PASS hre_eco: 29 passed (run 019)
+     - d0367e4
+     - 021 (record of run 019)
+     - SIGNOFF PASS hre: 29 passed
+     - SIGNOFF PASS hre_eco: 30 passed
