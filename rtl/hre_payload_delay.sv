@@ -258,9 +258,12 @@ module hre_payload_delay
   assign {head_store, head_ctx, head_left, head_right, head_complete, head_msg_len} = decision_head_word;
   assign {head_offset, head_clip} = bounds_head_word;
 
-  // Walk the head beat, one slot a cycle: the ongoing record's tail, then each new record
+  // Walk the head beat, one slot a cycle: the ongoing record's tail, then each new record. The
+  // tail slot is taken when the beat holds bytes of the ongoing record, and also when it holds
+  // none but ends the packet inside that record (a last beat with rec_tkeep = 0), so that the
+  // cut reaches the write unit.
   assign head_valid = beat_count != '0;
-  assign at_tail = (slot == 3'd0) && (head_tail_end != 6'd0);
+  assign at_tail = (slot == 3'd0) && ((head_tail_end != 6'd0) || head_tail_cut);
   assign record_index = (slot == 3'd0) ? 2'd0 : 2'(slot - 3'd1);
   assign at_record = !at_tail && (3'(record_index) < head_records);
   assign final_slot = at_tail ? (head_records == 3'd0) : (3'(record_index) + 3'd1 >= head_records);
