@@ -156,9 +156,9 @@ Contexts for the classifier
 The classifier gives each flow a context index on ``rec_tid``. Once a
 context's message is COMPLETE, its index may go to another flow only after
 the release pulse on ``vrd_rel_``. Set the open bit (``rec_tuser`` on the
-first beat) on the first packet of a new flow, so that whatever the context
-held before is cleared. An open for a busy context is ignored, and the
-packet's records get BUSY while the context stays busy.
+first beat) on the first packet of a new flow that holds a record, so that
+whatever the context held before is cleared. An open for a busy context is
+ignored, and the packet's records get BUSY while the context stays busy.
 
 A context that is idle takes a ClientHello fragment whether or not its packet
 carries an open. A context becomes idle after MALFORMED, after a record cut

@@ -40,6 +40,8 @@ written, because each context's phase is held in flip-flops.
 
 While the core is in reset, ``rec_tready`` is low, ``vrd_valid``,
 ``vrd_rel_valid`` and ``sni_tvalid`` are low, and no transfer is accepted.
+They are low from the third ``core_clk`` edge after ``core_rst_n`` falls, or
+from the fourth when the fall comes too close to an edge.
 A packet that was in progress on ``rec_`` when the reset asserted is lost, and
 the source must start again with a new packet. A packet in progress on
 ``sni_`` is cut without its last beat, and no release is given for it.
@@ -58,14 +60,15 @@ before the reset started has already taken effect. The slave's readies are
 low while it is idle and rise one ``ctl_clk`` cycle after it sees a valid
 request. It sees requests from the third ``ctl_clk`` edge after ``ctl_rst_n``
 rises, so a request offered in the first cycle after the reset ends is held
-by the master and taken no later than the fourth edge.
+by the master and taken no later than the fourth edge, or the fifth when
+the release comes too close to an edge.
 
 With ``scan_mode`` high the reset pins bypass the synchronizers, so every
 release acts two edges of its clock earlier than in use. ``rec_tready`` then
 rises at the first ``core_clk`` edge after ``core_rst_n`` rises, or at the
 second when the release comes too close to an edge, and a request offered in
 the first cycle after ``ctl_rst_n`` rises is taken no later than the second
-``ctl_clk`` edge.
+``ctl_clk`` edge, or the third when the release comes too close to an edge.
 
 Ports
 -----
@@ -98,7 +101,10 @@ Ports
      - 32
      - core
      - byte enables, all ones except on the last beat of a packet, where they
-       are contiguous from lane 0
+       are contiguous from lane 0. A last beat with ``rec_tkeep`` = 0 after
+       full beats ends the packet with the beat before it; a packet of one
+       such beat holds no record, gets no verdict, and its open does
+       nothing
    * - ``rec_tlast``
      - in
      - 1
@@ -113,7 +119,8 @@ Ports
      - in
      - 1
      - core
-     - open: on the first beat, clear the context before the first record
+     - open: on the first beat, clear the context before the first record;
+       ignored on later beats
    * - ``rec_tvalid``, ``rec_tready``
      - in, out
      - 1
@@ -434,7 +441,9 @@ cookie (1-byte length), cipher suites (2-byte length), compression methods
 extensions (2-byte type, 2-byte length, data). It stops at the first
 extension of type 0 (server_name), whose data is a 2-byte list length and a
 first entry of a 1-byte name type and a 2-byte name length followed by the
-name.
+name. The entry is checked against its extension, not against the list
+length: a list length of 0, or an entry that runs past the list length but
+stays inside the extension, still gives the name.
 
 Every COMPLETE is followed by exactly one packet on ``sni_``, in completion
 order. ``sni_tid`` is the context and ``sni_tuser`` the status:
@@ -451,11 +460,15 @@ order. ``sni_tid`` is the context and ``sni_tuser`` the status:
    * - 1
      - no server name: the extensions block is absent or empty, or it has no
        server_name extension, or the first entry's name type is not 0
+       (checked first, whatever follows it)
      - one beat, ``sni_tkeep`` = 0
    * - 2
      - parse error (a length runs past the end of the message, past its
-       extensions block or past its extension, or the name length is 0), or
-       the completing record was cut short
+       extensions block or past its extension, a length field is cut short
+       by one of these ends, including one byte after the compression methods
+       and one to three bytes left in the block, or the name length is 0), or
+       the completing record was cut short. A name that runs past its
+       extension is a parse error whatever NAME_LIMIT is.
      - one beat, ``sni_tkeep`` = 0
    * - 3
      - truncated: the name is longer than the name limit
@@ -472,10 +485,11 @@ The name follows its COMPLETE closely. The time is counted from the cycle in
 which the last byte of the completing record is accepted to the cycle in
 which the first beat of its packet is valid. With no other walk or name
 waiting and ``sni_tready`` high, it is at most 40 cycles for a message with
-server_name as its first extension, the extensions block starting before
-message byte 64 and a name of at most 16 bytes. If a byte of the completing
-fragment's last word outside the fragment is already held, that word is
-merged with a bank read before it is written, and the limit is 46 cycles.
+server_name as its first extension, the extensions block's length field
+ending by message byte 63 and a name of at most 16 bytes. If a byte of the
+completing fragment's first or last word outside the fragment is already
+held, that word is merged with a bank read before it is written, and the
+limit is 46 cycles.
 The following add to these limits:
 
 .. list-table::
@@ -504,9 +518,9 @@ The AXI4-Lite slave is in the ``ctl_clk`` domain, with 32-bit data and 8-bit
 byte addresses. It takes a write when both the address and the data are
 valid, and answers with ``csr_bvalid`` one or more cycles later; a read is
 answered with ``csr_rvalid``. It handles one write and one read at a time,
-and each may be in progress together. Unmapped addresses read as 0 and
-ignore writes, and every response is OKAY. ``csr_wstrb`` selects the bytes
-written.
+and each may be in progress together. Unmapped addresses, and every
+address that is not a multiple of 4, read as 0 and ignore writes, and every
+response is OKAY. ``csr_wstrb`` selects the bytes written.
 
 .. list-table::
    :header-rows: 1
@@ -597,19 +611,29 @@ Where requests meet
    * - a counter event in the core cycle in which its clear takes effect
      - the clear wins, and the counter is 0 after that cycle. The clear takes
        effect in the core cycle that starts at the ``ctl_clk`` edge at which
-       the CLEAR write is taken, the edge at which ``csr_bvalid`` rises.
+       the CLEAR write is taken, the edge at which ``csr_bvalid`` rises. A
+       verdict counts in the cycle of its ``vrd_valid`` pulse, a cut 4 to 9
+       cycles after the beat with ``rec_tlast`` is accepted (4 on an idle
+       block), and a name in the cycle after its last beat is accepted, so a
+       last beat accepted in the clear's cycle is still counted.
    * - a MSG_LIMIT write while records are in flight
      - the new limit applies to every header checked from one core cycle
-       on; each header sees either the old or the new value, never a mix
+       on; each header sees either the old or the new value, never a mix. A
+       write is in force from the core cycle that starts at the ``ctl_clk``
+       edge at which ``csr_bvalid`` rises. A header is checked against the
+       value in force in one cycle from H + 2 to H + 7, so a record whose
+       header beat is accepted two cycles before that edge can already see
+       the new value.
    * - a NAME_LIMIT write or a control reset during a walk
      - the packet follows the old or the new value, never a mix, as given
        under Registers
    * - a fragment or open for a busy context
      - BUSY, nothing changes
-   * - a record sent for a busy context before its release pulse, whose
-       release comes while the record is on its way to its verdict
-     - the order is free. The record gets BUSY, or it is judged as for an
-       idle context if the release comes first.
+   * - a record for a busy context whose first byte is accepted no later
+       than the cycle of the release pulse, and whose verdict pulse comes in
+       that cycle or later
+     - the order is free: the record gets BUSY or the idle judgment. An
+       earlier verdict is BUSY, and a later record is judged idle.
    * - two fragments of one context in back-to-back records or packets
      - each sees the state that the one before it left, as if they were
        minutes apart

@@ -460,8 +460,8 @@ Name latency
 Spicebush-HRE interface gives the time from a COMPLETE to the first beat of
 its name (section Server names). The walker takes one walk at a time, in
 completion order, so a name behind other walks waits for each of them. A walk
-of a message with ``server_name`` as its first extension, the extensions block
-starting before byte 64 and a name of at most 16 bytes takes at most 30
+of a message with ``server_name`` as its first extension, the extensions block's
+length field ending by byte 63 and a name of at most 16 bytes takes at most 30
 cycles from the walker taking it to the walker being free again:
 
 .. list-table::
