@@ -62,7 +62,7 @@ set_input_delay {*}$ctl_outside -min 0 $csr_inputs
 set_output_delay {*}$ctl_outside -max 1060 $csr_outputs
 set_output_delay {*}$ctl_outside -min 0 $csr_outputs
 
-# Scan ports, north, with 40% of the core period outside as on the stream
+# Scan ports, north, with 40% of the core period outside
 set scan_budget [expr {round(0.4 * $core_period)}]
 set scan_inputs [get_ports scan_* -filter "direction == input"]
 set scan_outputs [get_ports scan_* -filter "direction == output"]

@@ -67,9 +67,9 @@ set ::env(SCAN_BAND) 2.7
 # Placement
 set ::env(BANK_PREFIX) u_bank
 set ::env(CHANNEL_REGION_DEPTH) 4.0
-# At 1 GHz the channel registers gather more repair and hold cells, and with a reach of
-# 16 um the rows along the region's band edge overflowed global routing by a track.
-set ::env(CHANNEL_REGION_REACH) 24.0
+# At 1 GHz the channel registers gather more repair and hold cells, and with reaches of
+# 16 and 24 um the rows along a region's band edge overflowed global routing by a track.
+set ::env(CHANNEL_REGION_REACH) 28.0
 set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
 set ::env(STRIP_MACROS) {1 6 9 14}
 set ::env(STRIP_HEIGHT) 15.0
@@ -82,8 +82,8 @@ set ::env(MAX_FANOUT) 24
 
 # Clock tree
 # The trunks run about 370 um to the farthest sinks, so the tree uses strong SLVT buffers
-# and is estimated on M5 rather than the platform's average clock wire. The tree's buffers
-# are the only SLVT cells.
+# and is estimated on M5 rather than the platform's average clock wire. Until the threshold
+# voltage step, the tree's buffers are the only SLVT cells.
 set ::env(MACRO_CLOCK_PIN) clk
 set ::env(CTS_WIRE_LAYER) M5
 set ::env(CTS_ROOT_BUFFER) BUFx24_ASAP7_75t_SL
