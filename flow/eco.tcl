@@ -690,22 +690,36 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 set log [utl::teeStringEnd]
 
 # Route all nets again globally where the incremental route leaves overflow, as the routing
-# stage does, and stop on any that remains. The detailed router keeps the wires of the nets
-# that were not changed.
+# stage does. The global router keeps the detailed wires of the nets that were not changed,
+# which leave the changed nets few tracks on the gcells that straddle a macro's edge. An
+# overflow that stays there within the free tracks, over the adjusted capacity only, is left
+# to the detailed router, which must then end with no marker; any other overflow stops.
 if {[regexp {exceed the adjusted capacity by (\d+) tracks} $log -> overflow]} {
   puts "eco: the incremental route left an overflow of $overflow tracks, all nets routed again"
   utl::teeStringBegin
   global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -congestion_report_file $reports/eco_congestion.rpt
   set log [utl::teeStringEnd]
-  if {[regexp {exceed the adjusted capacity by (\d+) tracks} $log -> overflow]} {
+  if {[regexp {(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; all have free tracks} $log -> edges overflow]} {
+    puts "eco: $edges gcell edges over the adjusted capacity by $overflow tracks, all within their free tracks,\
+      see $reports/eco_congestion.rpt"
+  } elseif {[regexp {exceed the adjusted capacity by (\d+) tracks} $log -> overflow]} {
     error "eco: overflow of $overflow tracks, see $reports/eco_congestion.rpt"
+  } else {
+    puts "eco: no overflow"
   }
+} else {
+  puts "eco: no overflow"
 }
-puts "eco: no overflow"
 detailed_route -output_drc $reports/eco_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -verbose 1
+
+set markers [count_markers $reports/eco_drc.rpt]
+puts "eco: $markers router markers after detailed routing"
+if {$markers > 0} {
+  error "eco: $markers router markers, see $reports/eco_drc.rpt"
+}
 
 # Check antennas; the kit has no diode cell, so a violation stops the flow
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
