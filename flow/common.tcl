@@ -340,3 +340,39 @@ proc set_route_layers {} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+
+# Legalize the cells given with every other placed cell locked, so that only they move
+proc legalize {movable} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movable $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Route in detail on the flow's layers, and stop on any router marker or antenna violation;
+# the kit has no diode cell
+proc detail_route_checked {name} {
+  set reports $::env(RESULTS_DIR)/reports
+  detailed_route -output_drc $reports/${name}_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+  set markers [count_markers $reports/${name}_drc.rpt]
+  puts "$name: $markers router markers after detailed routing"
+  if {$markers > 0} {
+    error "$name: $markers router markers, see $reports/${name}_drc.rpt"
+  }
+  set antennas [check_antennas -report_file $reports/${name}_antenna.rpt]
+  puts "$name: $antennas antenna violations after detailed routing"
+  if {$antennas > 0} {
+    error "$name: $antennas antenna violations, see $reports/${name}_antenna.rpt"
+  }
+}

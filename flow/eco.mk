@@ -57,7 +57,7 @@ $(ECO_STAMPS)/finish.hash: $(ECO_BUILD)/droute.odb $(SDC_FILES) flow/finish.tcl 
 	$(update_hash)
 $(ECO_FINAL) &: $(ECO_STAMPS)/finish.hash
 	$(call need_tool,$(PNR_VERSION),the router)
-	$(ECO_LAYOUT_ENV) $(PNR) -log $(ECO_BUILD)/finish.log flow/finish.tcl
+	ROUTED_STAGE=droute $(ECO_LAYOUT_ENV) $(PNR) -log $(ECO_BUILD)/finish.log flow/finish.tcl
 	REPORT_STAGE=final $(ECO_LAYOUT_ENV) $(PNR) -log $(ECO_BUILD)/final_shift.log flow/report_shift.tcl
 
 eco-gds: $(ECO_BUILD)/final.gds

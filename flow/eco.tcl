@@ -635,20 +635,6 @@ foreach inst $added {
     $merge_group addInst $inst
   }
 }
-proc legalize {movable} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movable $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
 legalize $added
 global_connect
 
@@ -710,22 +696,6 @@ if {[regexp {exceed the adjusted capacity by (\d+) tracks} $log -> overflow]} {
 } else {
   puts "eco: no overflow"
 }
-detailed_route -output_drc $reports/eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
-
-set markers [count_markers $reports/eco_drc.rpt]
-puts "eco: $markers router markers after detailed routing"
-if {$markers > 0} {
-  error "eco: $markers router markers, see $reports/eco_drc.rpt"
-}
-
-# Check antennas; the kit has no diode cell, so a violation stops the flow
-set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
-puts "antenna: $antennas violations after the ECO"
-if {$antennas > 0} {
-  error "eco: $antennas antenna violations, see $reports/eco_antenna.rpt"
-}
+detail_route_checked eco
 
 save_stage droute

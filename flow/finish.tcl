@@ -2,14 +2,15 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage_corners droute
+# The routed stage to finish: the hold repair of the base layout, or the ECO's routing
+load_stage_corners $::env(ROUTED_STAGE)
 set ::clock_tree_built 1
 read_constraints
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
 # Clip the channel regions where they reach into the range-merge fence
-# The north channel regions reach 24 um into the band, and channel 1's ends 1 um inside the
+# The north channel regions reach into the band, and channel 1's ends about 5 um inside the
 # fence, where only fence members were placed. Sign-off's placement check refuses a cell that
 # stands in two regions, so the channel region is clipped at the fence's edge, and every
 # member must still lie inside its own region.

@@ -103,6 +103,12 @@ set ::env(CAP_MARGIN) 10
 set ::env(SETUP_SLACK_MARGIN) 10
 set ::env(HOLD_SLACK_MARGIN) 15
 set ::env(HOLD_DELAY_CELLS) {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
+# Hold padding on the routed layout: the margin in this flow's timing of the extracted wires,
+# which read the buffer macros' write data paths 4.3 ps better at FF than sign-off, the cell,
+# and the setup slack at SS that a padded pin must keep
+set ::env(ROUTED_HOLD_MARGIN) 15
+set ::env(ROUTED_HOLD_CELL) HB1xp67_ASAP7_75t_R
+set ::env(ROUTED_HOLD_SETUP_MARGIN) 60
 
 # Threshold voltage
 # SLVT goes to cells on paths under the margin after the clock tree. The bound stays under

@@ -123,7 +123,7 @@ $(BUILD)/vt.odb $(BUILD)/vt.def &: $(STAMPS)/vt.hash
 	$(PNR) -log $(BUILD)/vt.log flow/vt.tcl
 
 # Global routing with repair, then detailed routing
-.PHONY: groute droute finish
+.PHONY: groute droute hold finish
 groute: $(BUILD)/groute.odb
 $(STAMPS)/groute.hash: private HASH_EXTRA = $(PNR_VERSION)
 $(STAMPS)/groute.hash: $(BUILD)/vt.odb $(SDC_FILES) flow/groute.tcl $(LAYOUT_COMMON) $(TREE_INPUTS) FORCE
@@ -140,15 +140,24 @@ $(BUILD)/droute.odb $(BUILD)/droute.def &: $(STAMPS)/droute.hash
 	$(call need_tool,$(PNR_VERSION),the router)
 	$(PNR) -log $(BUILD)/droute.log flow/droute.tcl
 
+# Hold repair on the routed layout
+hold: $(BUILD)/hold.odb
+$(STAMPS)/hold.hash: private HASH_EXTRA = $(PNR_VERSION)
+$(STAMPS)/hold.hash: $(BUILD)/droute.odb $(SDC_FILES) flow/hold.tcl $(LAYOUT_COMMON) $(TREE_INPUTS) FORCE
+	$(update_hash)
+$(BUILD)/hold.odb $(BUILD)/hold.def &: $(STAMPS)/hold.hash
+	$(call need_tool,$(PNR_VERSION),the router)
+	$(PNR) -log $(BUILD)/hold.log flow/hold.tcl
+
 # Fill, the final layout, its netlist and parasitics
 finish: $(BUILD)/final.def
 $(STAMPS)/finish.hash: private HASH_EXTRA = $(PNR_VERSION)
-$(STAMPS)/finish.hash: $(BUILD)/droute.odb $(SDC_FILES) flow/finish.tcl flow/report_shift.tcl $(LAYOUT_COMMON) \
+$(STAMPS)/finish.hash: $(BUILD)/hold.odb $(SDC_FILES) flow/finish.tcl flow/report_shift.tcl $(LAYOUT_COMMON) \
   $(TREE_INPUTS) FORCE
 	$(update_hash)
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(STAMPS)/finish.hash
 	$(call need_tool,$(PNR_VERSION),the router)
-	$(PNR) -log $(BUILD)/finish.log flow/finish.tcl
+	ROUTED_STAGE=hold $(PNR) -log $(BUILD)/finish.log flow/finish.tcl
 	REPORT_STAGE=final $(PNR) -log $(BUILD)/final_shift.log flow/report_shift.tcl
 
 # Picture of the global routing congestion, routed again by the open router from the DEF
