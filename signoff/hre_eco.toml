@@ -16,7 +16,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # allows, so they are the only new sinks of the clock tree
 except = ["u_range_merge.m1_wrong_length_ahead$_DFF_P_", "u_range_merge.m1_wrong_length_forward$_DFF_P_",
   "u_range_merge.m1_wrong_length_lookup$_DFF_P_"]
-reason = "new flops of the ECO on an existing clock leaf (clknet_leaf_89_core_clk) and in scan chain 2, which the requirements allow; no clock buffer is added, moved or resized"
+reason = "new flops of the ECO on an existing clock leaf (clknet_leaf_86_core_clk) and in scan chain 2, which the requirements allow; no clock buffer is added, moved or resized"
 
 [[goal]]
 figure = "eco_cells"
