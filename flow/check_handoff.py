@@ -23,8 +23,7 @@ CLOCKS = ["core_clk", "ctl_clk"]
 # Largest difference in ps between a view's arc and the layout's own figure, on the optimistic
 # side and on the pessimistic side. An optimistic view hides misses at the top, so it gets the
 # tighter bound. The views read up to 6.1 ps of hold and 3.5 ps of setup above the layout at SS
-# at 850 MHz, and at 1 GHz the slow view gives the SNI data outputs, whose flops sit behind
-# the data clock gate, up to 4.5 ps less clock-to-output than the layout.
+# at 850 MHz, and the 1 GHz views' clock-to-output within 0.7 ps of the layout's.
 OPTIMISM = 5.0
 PESSIMISM = 8.0
 # Sign of a pessimistic difference for each arc kind
@@ -207,12 +206,17 @@ class TimingView:
         return found
 
     def clock_to_output(self, pin_name, clock, load):
-        """Late (largest) and early (smallest) clock-to-output at an ideal clock edge and the given load."""
+        """Late (largest) and early (smallest) clock-to-output at an ideal clock edge and the given load.
+
+        The view gives an output pin the capacitance of the block's own net to that pin, and its
+        tables count it in total_output_net_capacitance, as the timer at the top does when it adds
+        the pin's capacitance to the load on the net; the arcs are read at that total."""
         values = {"late": [], "early": []}
+        total = load + float(self.pins[pin_name].attributes.get("capacitance", "0"))
         for side, tables in self.arcs(pin_name, clock, "rising_edge"):
             for kind in ("cell_rise", "cell_fall"):
                 if kind in tables:
-                    values[side].append(tables[kind].at(total_output_net_capacitance=load))
+                    values[side].append(tables[kind].at(total_output_net_capacitance=total))
         if not values["late"] or not values["early"]:
             return None
         return max(values["late"]), min(values["early"])
