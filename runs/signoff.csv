@@ -14,19 +14,19 @@ hre,bench_throughput_two_reads_pct,122.45
 hre,bench_throughput_two_reads_same_pct,111.89
 hre,bench_throughput_whole_pct,125
 hre,bench_verdict_latency_max,7
-hre,cell_area_um2,12121.4
+hre,cell_area_um2,12596.5
 hre,core_area_um2,106389
 hre,die_area_um2,108843
 hre,excepted_endpoints,2144
 hre,exceptions,6
-hre,hold_slack_ns,0.009295
+hre,hold_slack_ns,0.009257
 hre,max_delays_ns,11
 hre,period_ns,1
-hre,power_mw,137.896
-hre,setup_slack_ns,0.061832
-hre,synth_cells,59129
-hre,timed_endpoints,71132
-hre,wire_length_um,1.539e+06
+hre,power_mw,138.117
+hre,setup_slack_ns,0.014941
+hre,synth_cells,60222
+hre,timed_endpoints,71134
+hre,wire_length_um,1.53101e+06
 hre_eco,bench_cycles,5871
 hre_eco,bench_name_latency_beside_merge_max,46
 hre_eco,bench_throughput_aligned_26_pct,100
@@ -42,17 +42,17 @@ hre_eco,bench_throughput_two_reads_pct,122.45
 hre_eco,bench_throughput_two_reads_same_pct,111.89
 hre_eco,bench_throughput_whole_pct,125
 hre_eco,bench_verdict_latency_max,7
-hre_eco,cell_area_um2,12167.1
+hre_eco,cell_area_um2,12642.1
 hre_eco,core_area_um2,106389
 hre_eco,die_area_um2,108843
 hre_eco,eco_cells,327
 hre_eco,excepted_endpoints,2144
 hre_eco,exceptions,6
-hre_eco,hold_slack_ns,0.009343
+hre_eco,hold_slack_ns,0.009265
 hre_eco,max_delays_ns,11
 hre_eco,period_ns,1
-hre_eco,power_mw,138.036
-hre_eco,setup_slack_ns,0.05697
-hre_eco,synth_cells,59726
-hre_eco,timed_endpoints,71144
-hre_eco,wire_length_um,1.5468e+06
+hre_eco,power_mw,138.279
+hre_eco,setup_slack_ns,0.016423
+hre_eco,synth_cells,60102
+hre_eco,timed_endpoints,71146
+hre_eco,wire_length_um,1.54089e+06
