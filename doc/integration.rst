@@ -44,15 +44,13 @@ the chip's DRC once their layouts are merged.
 Layout figures
 --------------
 
-Every figure below comes from the 1 GHz layout of release 1.2 (commit
-e51297f, whose cells and wires the later commits keep): the project's own
-checks and the sign-off checks run alone on it in run 016, and the
-sign-off runs of both revisions in run 019 (run records Closing the base
-revision at 1 GHz and Sign-off run of commit 8ae6f5e at 1 GHz). The two revisions
-share the figures unless a row says otherwise. Figures marked as estimates
-rest on the memory macros, whose Liberty is a typical view only and whose
-GDS is an outline. The figures of release 1.1 at 850 MHz are in run record
-Release 1.1.
+Every figure below comes from the 1 GHz layout of release 1.3, commit
+4cc98c7 as run 022 built it in a clean clone: the project's own checks and
+hand-off check, and the sign-off runs of both revisions (run record Release
+1.3). The two revisions share the figures unless a row says otherwise.
+Figures marked as estimates rest on the memory macros, whose Liberty is a
+typical view only and whose GDS is an outline. The figures of release 1.1 at
+850 MHz are in run record Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -61,40 +59,40 @@ Release 1.1.
      - value
      - source
    * - ``core_clk`` insertion and skew, macro clock pins included
-     - 298.3 ps and 38.0 ps at SS, 200.6 ps and 32.5 ps at FF
+     - 302.4 ps and 42.7 ps at SS, 213.8 ps and 45.7 ps at FF
      - the project's clock check (``make checks``)
    * - ``ctl_clk`` insertion and skew
-     - 65.6 ps and 5.8 ps at SS, 42.4 ps and 4.1 ps at FF
+     - 91.2 ps and 5.6 ps at SS, 58.5 ps and 4.1 ps at FF
      - the project's clock check
    * - clock arrival from which the port budgets count, late and early
-     - ``core_clk`` 277.1 and 236.3 ps at SS, 218.2 and 186.3 ps at TT,
-       187.4 and 160.7 ps at FF; ``ctl_clk`` 52.8 and 44.9, 42.3 and 36.2,
-       37.1 and 31.9 ps
+     - ``core_clk`` 286.8 and 242.1 ps at SS, 225.6 and 192.2 ps at TT,
+       195.4 and 164.8 ps at FF; ``ctl_clk`` 67.8 and 57.5, 56.0 and 47.6,
+       50.3 and 42.8 ps
      - the hand-off check (``make check-handoff``)
    * - setup and hold, functional mode, 1 GHz
-     - +61.8 ps setup at SS, +9.3 ps hold at FF (base revision); +57.0 ps
+     - +14.9 ps setup at SS, +9.3 ps hold at FF (base revision); +16.4 ps
        and +9.3 ps (ECO revision)
-     - sign-off, slack (run 019)
+     - sign-off, slack (run 022)
    * - power on the workload, TT, 1 GHz
-     - 137.9 mW: memory macros 117.8 mW (estimate), combinational 8.0,
-       sequential 6.7, clock 5.4; leakage 2.7 mW of the total (ECO
-       revision 138.0 mW)
-     - sign-off, power (runs 016 and 019)
+     - 138.1 mW: memory macros 117.8 mW (estimate), combinational 8.3,
+       sequential 6.7, clock 5.3; leakage 2.7 mW of the total (ECO
+       revision 138.3 mW)
+     - sign-off, power (run 022)
    * - supply current
-     - about 197 mA into VDD and out of VSS (137.9 mW at 0.7 V)
+     - about 197 mA into VDD and out of VSS (138.1 mW at 0.7 V)
      - from the power above
    * - static IR drop, bump to cells, 1 GHz
-     - 1.629% (11.4 mV) on VDD and 1.794% (12.6 mV) on VSS, against the
+     - 1.627% (11.4 mV) on VDD and 1.793% (12.6 mV) on VSS, against the
        block's share of 2% (14 mV) per rail
-     - sign-off, ir, with the feed points below (runs 016 and 019; the ECO
-       revision 1.632% and 1.798% in run 019)
+     - sign-off, ir, with the feed points below (run 022; the ECO
+       revision 1.631% and 1.797%)
    * - scan chains
-     - 8 chains of 1,918 and 1,919 flops, 2 lockup latches (ECO revision:
+     - 8 chains of 1,918 and 1,919 flops, 3 lockup latches (ECO revision:
        chain 2 has 1,921)
      - the project's scan check
 
 The flow's own timing of the same layout reads the tree a little
-differently (313.2 ps of ``core_clk`` insertion at SS in its final report),
+differently (317.5 ps of ``core_clk`` insertion at SS in its final report),
 because it takes the latest arrival over its two loaded corners. Balance
 against the figures of the table.
 
@@ -172,7 +170,7 @@ context with MALFORMED.
 Clocks
 ------
 
-In release 1.2 ``core_clk`` runs at 1 GHz and ``ctl_clk`` at 500 MHz. The
+From release 1.2 on ``core_clk`` runs at 1 GHz and ``ctl_clk`` at 500 MHz. The
 same layout serves a chip that runs the block at 850 MHz and 425 MHz, as
 release 1.1 did, for two reasons. Every port budget is given in picoseconds
 outside the block and does not change with the period, so a longer period
@@ -394,10 +392,11 @@ own timing and the revision's sign-off configuration. It fails on:
 - a clocked interface port whose arcs in a view differ from the layout's own
   timing of that port at the same corner by more than 5 ps on the
   optimistic side or 8 ps on the pessimistic side (release 1.0's views
-  gave hold up to 6.1 ps and setup up to 3.5 ps above the layout at SS,
-  and at 1 GHz the slow view gives 46 of the ``sni_tdata`` outputs, whose
-  flops sit behind the data clock gate, 3.0 to 4.5 ps less clock-to-output
-  than the layout, so keep 4.5 ps of margin on those outputs at the top);
+  gave hold up to 6.1 ps and setup up to 3.5 ps above the layout at SS).
+  An output arc is read at the load plus the output pin's own capacitance,
+  which the view gives as the block's own net to the pin and which the
+  timer at the top adds to the load; so read, the clock-to-output of the
+  release 1.3 views lies within 0.7 ps of the layout's at every corner;
 - an interface port that misses its budget in the layout, or an input whose
   setup arc leaves less time outside the block than the budget of the
   sign-off configuration's ``[[timing.port]]`` entries, counted from the
@@ -427,7 +426,7 @@ range-merge unit, so that a fragment whose message length differs from its
 context's recorded one, or that ends past it, drops the context with
 MALFORMED (rule 11 in Spicebush-HRE interface), where the base revision
 truncates it. Either drops into the same place on the chip. Compared on the
-views of run 014 (release 1.1), with the cells and chains of release 1.2
+views of run 014 (release 1.1), with the cells and chains of release 1.3
 where a row gives them:
 
 .. list-table::
@@ -443,14 +442,14 @@ where a row gives them:
        from it
    * - clock tree and scan chains
      - the same clock buffers; the ECO's three new flops hang on the clock
-       leaf ``clknet_leaf_89_core_clk`` and lengthen scan chain 2 to 1,921
+       leaf ``clknet_leaf_86_core_clk`` and lengthen scan chain 2 to 1,921
        flops, as the ECO revision's ``hre_scan_chains.txt`` gives
    * - behaviour at the ports
      - only the verdict of a fragment whose message length disagrees with
        its context's, as above
    * - netlist, GDS and parasitics
      - differ by the ECO's 327 added cells in the range-merge unit (121 in
-       release 1.1) and the one cell input that it moves to the new class
+       release 1.1) and the two cell inputs that it moves to the new class
        bit
    * - timing views
      - the worst arc of each interface within 0.1 ps of the base

@@ -10,7 +10,7 @@ verify the block from, and the testbench and its reference model follow it.
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 1 GHz (1.000 ns) in release 1.2, and at 850 MHz
+``core_clk`` runs at 1 GHz (1.000 ns) from release 1.2 on, and at 850 MHz
 (1.176 ns) in release 1.1. ``ctl_clk`` runs at half that rate
 from its own pin, synchronous with ``core_clk`` and with rising edges aligned.
 Every port is sampled and driven on the rising edge of its own clock.

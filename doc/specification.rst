@@ -4,7 +4,7 @@ Spicebush-HRE specification
 Spicebush-HRE takes DTLS records from the flow classifier, reassembles the
 fragmented ClientHello of up to 64 flows, and sends the server name of each
 finished message to the policy engine. It is hardened as one flat block,
-``hre``, in ASAP7 at 1 GHz (release 1.2), and the chip places four copies, one
+``hre``, in ASAP7 at 1 GHz (from release 1.2 on), and the chip places four copies, one
 for each 100 Gb/s pipe. The same layout serves the 850 MHz part of release 1.1
 (section Against release 1.1). What you see at the ports and registers,
 including the verdict codes and rules, the server name status and every

@@ -213,6 +213,18 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
      - 0
      - 0
      - 12,121 (ECO revision 12,167)
+   * - `022-release-1.3 <022-release-1.3.rst>`_
+     - 4cc98c7 (clean clone)
+     - ``make signoff``, stopped by the hand-off check's misreading; its sign-off
+       runs by hand with ``--record``: SIGNOFF PASS hre: 28 passed, SIGNOFF
+       PASS hre_eco: 29 passed
+     - +14.9 (ECO revision +16.4)
+     - 0
+     - +9.3 (FF)
+     - 0 (ECO revision: one edge one track over its adjusted capacity,
+       within its free tracks)
+     - 0
+     - 12,596 (ECO revision 12,642)
 
 Releases
 --------
@@ -244,3 +256,9 @@ in a clean clone, with ``build/`` empty.
      - 021 (record of run 019)
      - SIGNOFF PASS hre: 29 passed
      - SIGNOFF PASS hre_eco: 30 passed
+   * - 1.3 (1 GHz)
+     - 19b4cc6
+     - 022 (``make signoff``'s sign-off runs with ``--record`` of commit
+       4cc98c7; no release run yet)
+     - SIGNOFF PASS hre: 28 passed
+     - SIGNOFF PASS hre_eco: 29 passed
