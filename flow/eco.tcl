@@ -170,12 +170,21 @@ proc with_sense {signal inverted} {
 remove_fillers
 global_route -start_incremental
 
-# M1: the header's fields reach the compares through a buffer beside each register, since
-# the compares lie far off in the range-merge unit and the message length also feeds the
-# header checks of M1
+# M1: the header's fields reach the compares through two buffers each, since the compares lie
+# far off in the range-merge unit and the message length also feeds the header checks of M1.
+# The header's registers lie at the range-list macro's south-west corner and the compares
+# east of the macro. Over the macro only M6 runs east and west, and at its east edge the base
+# layout's wires leave no M6 track for the fields. So the first buffer stands beside the
+# register, which keeps its load as it was, and the second in a row under the macro's bottom
+# edge, in the order of the registers from west to east, from where the field passes below
+# the macro.
+set header_buffers {}
 proc header_buffer {name register} {
   set header [register_signal $register]
-  return [list [add_cell BUFx2 $name [list A [lindex $header 0]] [lindex $header 2]] [lindex $header 1] ""]
+  set near [add_cell BUFx2 ${name}_near [list A [lindex $header 0]] [lindex $header 2]]
+  set net [add_cell BUFx2 $name [list A $near]]
+  lappend ::header_buffers [list [[$net getFirstOutput] getInst] [lindex [[lindex $header 2] getLocation] 0]]
+  return [list $net [lindex $header 1] ""]
 }
 set header_length {}
 set header_key {}
@@ -445,8 +454,25 @@ if {$moved == 0} {
 puts "eco: [dict size $own_cone] cells in the class register's own next state left in place"
 lappend touched $class_low_net
 
-# Place each added cell beside its anchor, or at the middle of the placed cells that it shares
-# a net with, first in the order the cells were made and then twice more over all of them
+# Place each header field's second buffer in the row under the range-list macro, 3 um in
+# from its sides and 2.5 um below it, and each other added cell beside its anchor, or at the
+# middle of the placed cells that it shares a net with, first in the order the cells were
+# made and then twice more over all of them
+set range_macro [$block findInst u_range_merge.u_range_ram.u_ram]
+if {$range_macro eq "NULL"} {
+  error "eco: the base layout has no range-list macro"
+}
+set macro_box [$range_macro getBBox]
+set row_margin [expr {int(3.0 * [$block getDbUnitsPerMicron])}]
+set row_below [expr {int(2.5 * [$block getDbUnitsPerMicron])}]
+set row_step [expr {([$macro_box dx] - 2 * $row_margin) / [llength $header_buffers]}]
+set sites [dict create]
+set index 0
+foreach item [lsort -integer -index 1 $header_buffers] {
+  dict set sites [lindex $item 0] [list [expr {[$macro_box xMin] + $row_margin + $index * $row_step}] \
+    [expr {[$macro_box yMin] - $row_below}]]
+  incr index
+}
 set placed [dict create]
 proc cell_middle {inst} {
   set x 0
@@ -473,7 +499,9 @@ proc cell_middle {inst} {
 }
 for {set pass 0} {$pass < 3} {incr pass} {
   foreach inst $added {
-    if {[dict exists $anchors $inst]} {
+    if {[dict exists $sites $inst]} {
+      set location [dict get $sites $inst]
+    } elseif {[dict exists $anchors $inst]} {
       set location [[dict get $anchors $inst] getLocation]
     } else {
       set location [cell_middle $inst]
@@ -672,30 +700,25 @@ foreach net $touched {
 }
 puts "eco: [llength $touched] nets to route again"
 utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/eco_congestion_incremental.rpt
 set log [utl::teeStringEnd]
 
 # Route all nets again globally where the incremental route leaves overflow, as the routing
-# stage does. The global router keeps the detailed wires of the nets that were not changed,
-# which leave the changed nets few tracks on the gcells that straddle a macro's edge. An
-# overflow that stays there within the free tracks, over the adjusted capacity only, is left
-# to the detailed router, which must then end with no marker; any other overflow stops.
+# stage does, and stop on any overflow that remains
 if {[regexp {exceed the adjusted capacity by (\d+) tracks} $log -> overflow]} {
-  puts "eco: the incremental route left an overflow of $overflow tracks, all nets routed again"
+  puts "eco: the incremental route left an overflow of $overflow tracks, see $reports/eco_congestion_incremental.rpt;\
+    all nets routed again"
   utl::teeStringBegin
   global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -congestion_report_file $reports/eco_congestion.rpt
   set log [utl::teeStringEnd]
-  if {[regexp {(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; all have free tracks} $log -> edges overflow]} {
-    puts "eco: $edges gcell edges over the adjusted capacity by $overflow tracks, all within their free tracks,\
-      see $reports/eco_congestion.rpt"
-  } elseif {[regexp {exceed the adjusted capacity by (\d+) tracks} $log -> overflow]} {
+  if {[regexp {exceed the adjusted capacity by (\d+) tracks} $log -> overflow]} {
     error "eco: overflow of $overflow tracks, see $reports/eco_congestion.rpt"
-  } else {
-    puts "eco: no overflow"
   }
-} else {
-  puts "eco: no overflow"
+  # A route that ends with no overflow writes the incremental route's markers into its own
+  # report, so that report is not kept
+  file delete $reports/eco_congestion.rpt
 }
+puts "eco: no overflow"
 detail_route_checked eco
 
 save_stage droute
