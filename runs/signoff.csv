@@ -42,17 +42,17 @@ hre_eco,bench_throughput_two_reads_pct,122.45
 hre_eco,bench_throughput_two_reads_same_pct,111.89
 hre_eco,bench_throughput_whole_pct,125
 hre_eco,bench_verdict_latency_max,7
-hre_eco,cell_area_um2,12642.1
+hre_eco,cell_area_um2,12645.3
 hre_eco,core_area_um2,106389
 hre_eco,die_area_um2,108843
-hre_eco,eco_cells,327
+hre_eco,eco_cells,371
 hre_eco,excepted_endpoints,2144
 hre_eco,exceptions,6
-hre_eco,hold_slack_ns,0.009265
+hre_eco,hold_slack_ns,0.009267
 hre_eco,max_delays_ns,11
 hre_eco,period_ns,1
-hre_eco,power_mw,138.279
-hre_eco,setup_slack_ns,0.016423
+hre_eco,power_mw,138.287
+hre_eco,setup_slack_ns,0.014997
 hre_eco,synth_cells,60102
 hre_eco,timed_endpoints,71146
-hre_eco,wire_length_um,1.54089e+06
+hre_eco,wire_length_um,1.54128e+06
