@@ -111,10 +111,12 @@ Sign-off of the frozen RTL, and release 1.0 (commit 5591b3d) in runs 012 and
        lower placement density as room for the ECO's cells.
      -
        - ``make check-floorplan`` in CI (region and density)
-       - the functional ECO, whose added cells join the range-merge
-         region and route with zero overflow, and whose frozen check passed:
+       - the functional ECO, whose added cells within the range-merge
+         region join it and route with zero overflow, and whose frozen check
+         passed:
          121 cells in runs 014 and 015 (run record Release 1.1), 327 cells
-         at 1 GHz (run record Closing the base revision at 1 GHz)
+         at 1 GHz (run record Closing the base revision at 1 GHz), 371 cells
+         in release 1.4 (run record Sign-off of release 1.4)
    * - R6
      - ``ctl_rst_n`` falls 30 ps before a core edge while M1 compares an
        1,800-byte message with a limit of 1,500 that resets to 2,048. The

@@ -44,10 +44,11 @@ the chip's DRC once their layouts are merged.
 Layout figures
 --------------
 
-Every figure below comes from the 1 GHz layout of release 1.3, commit
-4cc98c7 as run 022 built it in a clean clone: the project's own checks and
-hand-off check, and the sign-off runs of both revisions (run record Release
-1.3). The two revisions share the figures unless a row says otherwise.
+Every figure below comes from the 1 GHz layout of release 1.4, commit
+c1ec105 as run 023 built it in a clean clone, whose base layout is release
+1.3's byte for byte: the project's own checks and hand-off check, and the
+sign-off runs of both revisions (run record Sign-off of release 1.4). The
+two revisions share the figures unless a row says otherwise.
 Figures marked as estimates rest on the memory macros, whose Liberty is a
 typical view only and whose GDS is an outline. The figures of release 1.1 at
 850 MHz are in run record Release 1.1.
@@ -70,21 +71,21 @@ typical view only and whose GDS is an outline. The figures of release 1.1 at
        50.3 and 42.8 ps
      - the hand-off check (``make check-handoff``)
    * - setup and hold, functional mode, 1 GHz
-     - +14.9 ps setup at SS, +9.3 ps hold at FF (base revision); +16.4 ps
+     - +14.9 ps setup at SS, +9.3 ps hold at FF (base revision); +15.0 ps
        and +9.3 ps (ECO revision)
-     - sign-off, slack (run 022)
+     - sign-off, slack (run 023)
    * - power on the workload, TT, 1 GHz
      - 138.1 mW: memory macros 117.8 mW (estimate), combinational 8.3,
        sequential 6.7, clock 5.3; leakage 2.7 mW of the total (ECO
        revision 138.3 mW)
-     - sign-off, power (run 022)
+     - sign-off, power (run 023)
    * - supply current
      - about 197 mA into VDD and out of VSS (138.1 mW at 0.7 V)
      - from the power above
    * - static IR drop, bump to cells, 1 GHz
      - 1.627% (11.4 mV) on VDD and 1.793% (12.6 mV) on VSS, against the
        block's share of 2% (14 mV) per rail
-     - sign-off, ir, with the feed points below (run 022; the ECO
+     - sign-off, ir, with the feed points below (run 023; the ECO
        revision 1.631% and 1.797%)
    * - scan chains
      - 8 chains of 1,918 and 1,919 flops, 3 lockup latches (ECO revision:
@@ -426,7 +427,7 @@ range-merge unit, so that a fragment whose message length differs from its
 context's recorded one, or that ends past it, drops the context with
 MALFORMED (rule 11 in Spicebush-HRE interface), where the base revision
 truncates it. Either drops into the same place on the chip. Compared on the
-views of run 014 (release 1.1), with the cells and chains of release 1.3
+views of run 014 (release 1.1), with the cells and chains of release 1.4
 where a row gives them:
 
 .. list-table::
@@ -448,7 +449,7 @@ where a row gives them:
      - only the verdict of a fragment whose message length disagrees with
        its context's, as above
    * - netlist, GDS and parasitics
-     - differ by the ECO's 327 added cells in the range-merge unit (121 in
+     - differ by the ECO's 371 added cells (327 in release 1.3, 121 in
        release 1.1) and the two cell inputs that it moves to the new class
        bit
    * - timing views

@@ -1345,15 +1345,18 @@ and length that it held, so "stored" serves for "set the length".
 
 The RTL change is a patch, ``eco/range_merge.patch``, which the build applies
 to a copy of the frozen RTL, so the frozen RTL and scripts still rebuild the
-base revision. The layout change is a script on the routed base layout. It adds the M1
-comparison cells beside the registers that feed them, the three flops, each a
-scan flop on the clock leaf of the nearest range-merge register and in that
-register's scan chain right after it, the M2 select beside the registers that
-it serves, and one gate that forms the new class bit. It then moves the loads
-of bit 0 of the class register, other than the register's own next-state
-logic and its scan successor, to the new bit. The script places the added
-cells with every other cell locked, and routes the changed nets again, or
-every net globally where the incremental route leaves overflow. Macros, the
-clock tree's buffers, pins and ports stay as they are. The cell counts and
-the timing are given in the ECO's run record (Closing the base revision at
-1 GHz).
+base revision. The layout change is a script on the routed base layout. It
+adds the M1 comparison cells beside the registers that feed them, the three
+flops, each a scan flop on the clock leaf of the nearest range-merge register
+and in that register's scan chain right after it, the M2 select beside the
+registers that it serves, and one gate that forms the new class bit. Each
+header bit that M1 compares reaches the comparison cells through a buffer
+beside its register and a second one in a row under the range-list macro,
+from where it passes below the macro. The script then moves the loads of bit
+0 of the class register, other than the register's own next-state logic and
+its scan successor, to the new bit. It places the added cells with every
+other cell locked, routes the changed nets again, or every net globally where
+the incremental route leaves overflow, and stops on any overflow that
+remains. Macros, the clock tree's buffers, pins and ports stay as they are.
+The cell counts and the timing are given in the ECO's run records (Closing
+the base revision at 1 GHz, and Sign-off of release 1.4).

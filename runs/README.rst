@@ -225,6 +225,16 @@ gcell edges (an estimate before global routing). Area is standard-cell area.
        within its free tracks)
      - 0
      - 12,596 (ECO revision 12,642)
+   * - `023-release-1.4 <023-release-1.4.rst>`_
+     - c1ec105 (clean clone)
+     - ``make signoff`` with ``--record``, whole: SIGNOFF PASS hre: 28 passed,
+       SIGNOFF PASS hre_eco: 29 passed
+     - +14.9 (ECO revision +15.0)
+     - 0
+     - +9.3 (FF)
+     - 0 in both revisions
+     - 0
+     - 12,596 (ECO revision 12,645)
 
 Releases
 --------
@@ -260,5 +270,11 @@ in a clean clone, with ``build/`` empty.
      - 19b4cc6
      - 022 (``make signoff``'s sign-off runs with ``--record`` of commit
        4cc98c7; no release run yet)
+     - SIGNOFF PASS hre: 28 passed
+     - SIGNOFF PASS hre_eco: 29 passed
+   * - 1.4 (1 GHz)
+     - 20a965a
+     - 023 (``make signoff`` with ``--record`` of commit c1ec105; no release
+       run yet)
      - SIGNOFF PASS hre: 28 passed
      - SIGNOFF PASS hre_eco: 29 passed
